@@ -1,0 +1,324 @@
+.. ==============================================================
+.. spec.rst: specification of the Niaouli-TVM marker
+.. ==============================================================
+
+==================================
+Niaouli-TVM marker specification
+==================================
+
+1 Design
+========
+
+Niaouli-TVM is the texel-space visibility marker of an object-space-shading
+GPU, one per shader engine. It takes the visible 2x2 pixel quads from the
+resolve unit, finds for each quad its mip level and the 8x8-texel blocks
+that the bilinear footprints of its covered pixels touch, and marks those
+blocks in an occupancy bitmap kept for each open texture window. When a
+window is closed, its bitmap is drained as 64-bit shading-work records
+while its tile fills the other bank.
+
+The ports, formats, arithmetic and registers that can be observed are
+defined in the interface specification (``interface.rst``), and the
+hardened tile's own ports in ``tile_ports.rst``. This document gives the
+structure, the clocking, the floorplan and the budgets behind them.
+
+The design has two levels. The tile ``tvm_tile`` is hardened once and
+placed NUM_TILES times. The top ``tvm_top`` holds the intake, the crossbar,
+the drain arbiter and the register block in a spine between two rows of
+tiles. The units are listed below with their planned sizes in ASAP7 cells.
+
+============  ==============================================  =====  =======
+Module        Function                                        Level  Planned
+============  ==============================================  =====  =======
+tvm_intake    Skid buffer, window table, issue queue          top    7,500
+tvm_xbar      Dispatch register, stations, tile select        top    8,000
+tvm_drain     Drain arbiter, return bus, output queue         top    2,500
+tvm_regs      APB3 register block and its crossings           top    1,500
+tvm_lod       Differences, squarers, log2, bias and level     tile   7,000
+tvm_lane      Footprint of one pixel (four per tile)          tile   6,000
+tvm_bitmap    Two banks of 32 x 16 bits, eight set ports      tile   10,000
+tvm_tile      Input stage, bank control, root gate            tile   1,000
+============  ==============================================  =====  =======
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. Their targets are given
+below.
+
+=====  =====  ============  =============  ===========================
+Clock  Port   Period, func  Period, shift  Uncertainty setup / hold
+=====  =====  ============  =============  ===========================
+clk    clk    1.0 ns        10 ns          30 ps / 8 ps
+pclk   pclk   10 ns         10 ns          30 ps / 8 ps
+=====  =====  ============  =============  ===========================
+
+Setup is signed off at the SS corner (0.63 V, 100 C) and hold at SS and
+FF, with 5% on-chip variation derates on cells and nets. Power and IR drop
+use the TT corner. There are two modes. ``func`` is the main mode.
+``shift`` holds scan_en at 1 by case analysis and runs both clocks at
+10 ns. Capture is not a signed-off mode.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, rst_n for clk and presetn for
+pclk. Each pin is sampled by two plain flops of its own clock
+(``tvm_reset_sync``), and the second flop's output is the only source of
+reset in that domain. Both edges of the reset are therefore synchronous,
+and every register that has a reset sees it on the same edge. A reset
+that reached synchronous-reset registers through an asynchronously
+cleared synchronizer could catch a transfer half-launched, with the request
+flop set and some data flops cleared, and this form removes that case.
+Clock gates in front of reset registers are held open while the reset is
+asserted.
+
+The core reset reaches each tile through a register pipeline along the
+spine, one register at each station and one at each tile's select stage,
+and the tile captures it in a flop of its own. The deepest tile therefore
+enters reset at most 8 clk edges after rst_n falls (2 synchronizer flops,
+up to 4 spine registers, the select register and the tile's own flop). A
+single edge in reset clears every register, because all resets are
+synchronous and every gate is open.
+
+The minimum reset lengths follow from what each reset must clear, as
+below.
+
+=======  =========================================  ==========================
+Reset    What it must reach                         Minimum low time
+=======  =========================================  ==========================
+rst_n    The deepest tile (8 clk edges), and the    4 pclk + 8 clk periods,
+         pclk side, which must see the core reset   48 clk periods at the
+         through two pclk flops to end an access    nominal clocks
+         in flight
+presetn  The two pclk synchronizer flops and the    4 pclk periods
+         request flop, with one period of margin
+=======  =========================================  ==========================
+
+The pclk side must see every core reset, because after its reset the core
+ignores a request that is already high. A core reset that the pclk side
+missed would leave an access waiting for an acknowledge that never comes.
+Sampling a level through two flops needs it to last longer than one pclk
+period plus the setup window, and four periods leave margin for a pclk
+slower than nominal by half.
+
+2.3 Crossings
+-------------
+
+Every signal between clk and pclk crosses through ``tvm_sync`` (two flops)
+as a level of a four-phase request and acknowledge, or as a qualified bus
+that is stable while its request or acknowledge is high. The crossings are
+listed below.
+
+==============================  ==========  ==================================
+Signal                          Direction   Scheme
+==============================  ==========  ==================================
+Access request                  pclk to clk Two-flop synchronizer
+Address, write data, write bit  pclk to clk Held while the request is high
+Acknowledge                     clk to pclk Two-flop synchronizer
+Read data, error bit            clk to pclk Held while the acknowledge is high
+Core reset state                clk to pclk Two-flop synchronizer
+rst_n, presetn                  pin         Two-flop reset synchronizer
+==============================  ==========  ==================================
+
+Each crossing path is bounded in the constraints by set_max_delay of one
+destination period, with no hold check, so that the qualified data always
+settles before the synchronized request that qualifies it.
+
+3 Data flow and pipeline
+========================
+
+3.1 Intake
+----------
+
+A two-beat skid buffer sits behind the registered quad_ready. The beat at
+its head is looked up in one cycle, in stream order, against the window
+table and against the commands of earlier slots of the same beat. The four
+next free tiles after the round-robin pointer are found in parallel from
+the registered table, and the n-th open of a beat that succeeds takes the
+n-th of them, so the lookup has no serial chain through the slots.
+
+After lookup, the slots that go to tiles enter a 16-entry collapsing issue
+queue. Each cycle the oldest entry of each tile is eligible, unless it is a
+close whose tile is still draining, and up to four eligible entries issue,
+oldest first, into the dispatch register. An entry written on one edge can
+issue on the next, so an empty queue adds no cycle. A drain-busy bit per
+tile is set when a close issues and cleared when the drain arbiter reports
+that the tile's job has finished.
+
+With beats of one window each, [AAAA][BBBB][CCCC][DDDD], the queue holds
+four, three, two and one entries of the last four windows after each issue,
+ten in all, and issues four per cycle. The queue therefore sustains four
+quads per cycle whenever every 16 consecutive quads hold at most four of
+one window.
+
+3.2 Crossbar
+------------
+
+The dispatch register at the west end drives a four-slot bus east along the
+spine. The bus is registered again at a station every two tile pairs. Tiles
+2k and 2k+1 form pair k, one in each row. A 4:1 slot select for each tile
+feeds a select register beside the tile's ports, and a wake register in
+parallel with the bus register before it raises the tile's in_wake one
+cycle ahead of the slot.
+
+3.3 Tile
+--------
+
+The tile pipeline has a fixed latency of eight cycles from its input
+register to the bitmap set, with no stall. A close travels the same
+pipeline, and the bank swap takes place on the edge on which the close
+would set, so every earlier quad has landed and no later one lands in the
+closed bank.
+
+3.4 Drain
+---------
+
+After a swap the tile sends a drain job with the number of records it will
+give. The arbiter at the east end keeps a count for each tile and grants
+round robin among tiles with records left, at most one grant per cycle,
+and only while the output queue has a free entry for every grant in
+flight. Because tiles lie at different distances from the arbiter, each
+grant reserves the cycle in which its record will reach the east end, and
+the arbiter does not grant a tile whose arrival cycle is already taken.
+Records of all tiles therefore share one eastward return bus, merged by OR
+at each station, without collisions.
+
+rec_ready drives the output register's load enable and the output queue's
+read pointer directly. Only the credit count uses a registered copy.
+
+3.5 Latency
+-----------
+
+The latency from acceptance to bitmap set for the farthest tile, without
+contention, is counted below in clk edges.
+
+======================================================  =======  ======
+Step                                                    Edges    Cycles
+======================================================  =======  ======
+Acceptance into the skid buffer                         0        0
+Window lookup into the issue queue                      1        1
+Issue into the dispatch register                        2        1
+Stations and tile select to the select register         3 to 6   4
+Tile input register                                     7        1
+Tile pipeline to the lane register                      8 to 14  7
+Bitmap set                                              15       1
+Total (limit 16)                                                 15
+======================================================  =======  ======
+
+4 Floorplan
+===========
+
+4.1 Tile
+--------
+
+The tile outline is a 2:1 rectangle, long edge horizontal, sized from the
+synthesized cell area at 54% utilization. At the planned 24,000 cells, or
+about 2,800 um2 of cell area, the core area is 2,800 / 0.54 = 5,185 um2,
+which gives 102 x 51 um. The measured size is given in section 8. Signals
+route on M2 to M6, power uses the M1 and M2 rails with M5 and M6 straps,
+and every pin lies on the south edge.
+
+Data flows north from the port edge. The input registers and the LOD unit
+sit at the centre of the south edge and the four lanes beside them, in a
+band of 60% of the height. The bitmap fills the north 40%, arranged as 32
+words with each word's address compare beside it, so that the eight set
+buses cross the array on M4 to M6 rather than crowding M2 and M3 beside the
+lanes. The bands are sized by area so that both start near 54%. The clk
+pin is at the centre of the south edge with the root gate beside it.
+
+4.2 Top
+-------
+
+Two rows of NUM_TILES / 2 tiles face a central spine. The north row is
+placed R0, with its ports facing south, and the south row MX. Channels
+between tiles are 6 um, within the limit of 12 um.
+
+The spine's height is set by its eastward wiring. At its busiest point it
+carries the four-slot bus (4 x 139 bits), the return bus (61 bits), the
+grant bus, the drain jobs and the reset pipeline, about 700 signals. M4
+offers 20.8 tracks per um and M6 15.6. With half the tracks given to these
+long wires, after power straps and local wiring, 700 signals need
+700 / (0.5 x 36.4) = 38 um, and the stations, select registers and wake
+registers take the rest of a 60 um spine. The die at 16 tiles is then
+about 8 x 102 + 7 x 6 = 858 um of tiles plus the intake at the west end and
+the arbiter at the east end, about 880 x 165 um.
+
+Signals route on M2 to M7, with M7 over the tiles. M8 and M9 carry a power
+mesh over the whole die, joined by stacked vias to the tiles' M6 straps and
+the spine's M5 and M6 straps. The quad stream enters on the west edge, and
+the work records and APB leave on the east edge. Scan pins sit on the north
+and south edges.
+
+5 Clocking
+==========
+
+clk enters at the west edge on the spine's centre line. The top's tree
+runs as a trunk along the spine and branches to each tile pair and to the
+spine registers. pclk stays at the east end.
+
+The tile flow fixes its insertion delay, from the clk pin to the flops, as
+a target before the top is built, and the top balances its own registers to
+the tile pins' arrival plus that target. The 100 ps core skew budget across
+tile and top port registers is shared out as below.
+
+==========================================  ======
+Share                                       Budget
+==========================================  ======
+Spread of the tile's own leaf arrivals      30 ps
+Spread of the top's leaf arrivals           30 ps
+Tile target against the top's balance       25 ps
+Root gates and corner tracking              15 ps
+Total                                       100 ps
+==========================================  ======
+
+6 Power
+=======
+
+Idle means no open window, with both clocks running at the pins. A tile's
+root gate closes when the tile has no bound window, nothing in its
+pipeline, no drain work and no output valid set, and never while its reset
+is asserted. The stations, the select registers and the intake registers
+are gated by their valids. Idle power is then the top's trunk, the gates,
+the register block and leakage, and the limit is 15% of the sustained
+workload's power.
+
+LVT is the main flavour. SLVT is used only on paths that need it, at most
+28% of cells at each level and overall, and RVT where slack allows.
+
+The static IR-drop limit of 3% per rail is shared out as 0.5% for the tile
+and 2.5% for the top, because the drops of the two levels add. At the TT
+supply of 0.7 V that is 3.5 mV inside a tile and 17.5 mV from the bumps to
+the tile's M6 straps. Each bump is given to the analysis as several source
+points over its pad area on the M9 straps. Round-robin allocation spreads
+windows over the tiles, but the first opens after reset bind neighbouring
+tiles, so the top's grid is also analysed with four neighbouring tiles
+each taking one quad per cycle.
+
+7 Port budgets
+==============
+
+Budgets apply in ``func`` and count from the mean clock arrival at the
+registers. The top's budgets are the specification's, as below.
+
+============  ===========  ==========  =========================================
+Interface     Input        Output      Note
+============  ===========  ==========  =========================================
+Quad stream   400 ps       400 ps      quad_ready comes from a register
+Work records  550 ps       550 ps      rec_ready drives the output register
+APB           4 ns         4 ns        pclk
+============  ===========  ==========  =========================================
+
+The tile's budgets are derived from the top's structure. Every tile input
+comes from a top register within about 50 um of the tile's south edge, and
+every tile output goes to a station or arbiter register up to about 250 um
+away. The tile's port budgets are given in its constraints with this
+derivation.
+
+8 Measured sizes
+================
+
+The sizes below are measured at the first synthesis and set NUM_TILES.
