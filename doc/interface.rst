@@ -53,8 +53,8 @@ scan_in             SC     in     Scan chain inputs
 scan_out            SC     out    Scan chain outputs, 0 in the RTL
 ==================  =====  =====  ==========================================
 
-SC is NUM_TILES x TILE_SCAN_CHAINS + TOP_SCAN_CHAINS (16 x 10 + 20 = 180).
-Chains ``scan_in[10t+9:10t]`` belong to tile t and the last
+SC is NUM_TILES x TILE_SCAN_CHAINS + TOP_SCAN_CHAINS (16 x 12 + 32 = 224).
+Chains ``scan_in[12t+11:12t]`` belong to tile t and the last
 TOP_SCAN_CHAINS to the top's own flops. The chains are stitched after
 synthesis. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
 
