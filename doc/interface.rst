@@ -53,7 +53,7 @@ scan_in             SC     in     Scan chain inputs
 scan_out            SC     out    Scan chain outputs, 0 in the RTL
 ==================  =====  =====  ==========================================
 
-SC is NUM_TILES x TILE_SCAN_CHAINS + TOP_SCAN_CHAINS (16 x 12 + 32 = 224).
+SC is NUM_TILES x TILE_SCAN_CHAINS + TOP_SCAN_CHAINS (16 x 12 + 40 = 232).
 Chains ``scan_in[12t+11:12t]`` belong to tile t and the last
 TOP_SCAN_CHAINS to the top's own flops. The chains are stitched after
 synthesis. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
@@ -69,8 +69,8 @@ and at least one bit of quad_valid is high. Only the slots whose valid bit
 is set are part of the beat. Slot 0 is first in stream order, then slots 1,
 2 and 3, and every slot of a beat comes before every slot of the next beat.
 The source may change quad_valid and quad_data freely while quad_ready is
-low. quad_ready is low while the core is in reset and while the intake
-cannot take two more beats.
+low. quad_ready is driven from a register. It is low while the core is
+in reset and while the skid buffer has no room for a further beat.
 
 3.2 Slot format
 ---------------
@@ -163,8 +163,9 @@ to four entries are issued, to four different tiles, oldest first, and the
 entries of one tile always leave in stream order. A close is held in the
 queue while the previous window of its tile is still draining, and every
 later entry of that tile waits behind it. Entries of other tiles pass it.
-When the queue cannot take another beat, quad_ready falls, and at most one
-further beat may arrive after it has fallen.
+A beat is looked up when the queue's occupancy plus the beat's valid
+slots is at most 16. Otherwise it waits in the skid buffer, and quad_ready
+falls when the skid buffer is full.
 
 A tile takes one slot per cycle. The stream is therefore taken at four
 quads per cycle whenever every 16 consecutive quads hold at most four of
