@@ -152,8 +152,12 @@ the tile after the one taken. The pointer is 0 after reset. Two opens in
 one beat therefore take two different tiles, and a beat [close 7, open 7]
 binds object 7 to a tile other than the one that it has just left.
 
-Every quad slot that is transferred counts in QUAD_COUNT, whether it is
-dropped or not.
+An open of an object that is already open counts in DROP_DUP_OPEN even
+when every tile is bound, and does not set the flag. A dropped open does
+not move the pointer. A quad with no coverage is sent to its tile, where it
+sets and drops nothing. Every quad slot that is transferred counts in
+QUAD_COUNT, whether it is dropped or not, and slots whose valid bit is
+clear count nowhere.
 
 3.4 Issue order and rate
 ------------------------
@@ -343,7 +347,12 @@ Offset  Name            Access  Domain  Content
 
 A new LOD_BIAS value applies to opens looked up after the write has
 completed. Counter values read over APB lag the stream by a few cycles.
-DROP_BLOCKS counts a block once for each pixel that drops it.
+DROP_BLOCKS counts a block once for each pixel that drops it. STATUS[31:24]
+counts the tiles whose drain job still has records to grant. When a FLAGS
+bit is set by an event in the cycle in which a write clears it, the set
+wins. A read of COUNTER_CLEAR returns 0 without error. A write to a
+read-only clk register still crosses to the core, so it ends with PSLVERR
+while the core is in reset.
 
 8.2 Core reset and APB
 ----------------------
