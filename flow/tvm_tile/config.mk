@@ -1,0 +1,68 @@
+# ==============================================================
+# config.mk: ORFS synthesis settings of the marker tile
+# ==============================================================
+
+# --------------------------------------------------------------
+# Design
+# --------------------------------------------------------------
+export PROJECT_ROOT       ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PLATFORM            = asap7
+export DESIGN_NAME         = tvm_tile
+export DESIGN_NICKNAME     = tvm_tile
+export TILE_RTL_DIR       ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES       = $(sort $(wildcard $(TILE_RTL_DIR)/tvm_*.sv))
+export SDC_FILE            = $(PROJECT_ROOT)/flow/constraints/tvm_tile.sdc
+export SYNTH_HDL_FRONTEND  = slang
+
+# --------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------
+# LVT comes first because it gives the flops and clock buffers.
+# ABC takes SLVT only where the delay target needs it.
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+export SYNTH_SCRIPT        = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export POST_SYNTH_TCL      = $(PROJECT_ROOT)/flow/scripts/clock_gate_test.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock FAx1/HAxp5 adder map is slow at SS, so ABC maps the
+# squarers and comparators from plain gates.
+export ADDER_MAP_FILE      =
+export SYNTH_ARGS          = -noabc
+
+# Modules kept apart so that the floorplan can find the bitmap
+# band by instance name.
+export SYNTH_KEEP_MODULES  = tvm_bitmap tvm_lod tvm_lane
+
+export CLOCK_GATE_CELL     = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+export PLACE_SITE          = asap7sc7p5t
+export CORE_UTILIZATION    = 54
+export CORE_ASPECT_RATIO   = 0.5
+export CORE_MARGIN         = 1.08
+export BITMAP_CELLS        = bitmap/*
+export TAP_DISTANCE        = 25
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# --------------------------------------------------------------
+# Placement and routing layers
+# --------------------------------------------------------------
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export PLACE_DENSITY       = 0.62
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+export SCAN_CHAINS         = 12
+export SCAN_MAX_FLOPS      = 350
