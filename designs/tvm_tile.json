@@ -1,0 +1,73 @@
+{
+  "top": "tvm_tile",
+  "files": [
+    "rtl/tvm_clock_gate.sv",
+    "rtl/tvm_squarer.sv",
+    "rtl/tvm_lod.sv",
+    "rtl/tvm_lane.sv",
+    "rtl/tvm_bitmap.sv",
+    "rtl/tvm_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tvm_tb",
+    "files": [
+      "rtl/tvm_sync.sv",
+      "rtl/tvm_reset_sync.sv",
+      "rtl/tvm_intake.sv",
+      "rtl/tvm_xbar.sv",
+      "rtl/tvm_drain.sv",
+      "rtl/tvm_regs.sv",
+      "rtl/tvm_top.sv",
+      "tb/tvm_tb_pkg.sv",
+      "tb/tvm_tb.sv"
+    ],
+    "instance": "dut.g_tile[0].u_tile",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +case=sustained",
+      "+test=random_order +case=sustained_random",
+      "+test=mixed +case=mixed +ready=random +seed=3 +rotations=3",
+      "+test=commands +case=commands +seed=4 +rotations=4",
+      "+test=lod +case=lod +seed=5 +rotations=4",
+      "+test=drain +case=drain_heavy +ready=pulse +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +case=commands +ready=random +seed=8",
+      "+test=resets +case=commands +ready=random +seed=9",
+      "+test=reset_crossing +case=commands +seed=10",
+      "+test=reset_crossing +case=commands +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tvm_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tvm_tile/config.mk",
+    "sdc": [
+      "flow/constraints/tvm_tile.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
