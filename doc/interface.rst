@@ -167,8 +167,8 @@ to four entries are issued, to four different tiles, oldest first, and the
 entries of one tile always leave in stream order. A close is held in the
 queue while the previous window of its tile is still draining, and every
 later entry of that tile waits behind it. Entries of other tiles pass it.
-A beat is looked up when the queue's occupancy plus the beat's valid
-slots is at most 16. Otherwise it waits in the skid buffer, and quad_ready
+A beat is looked up when the queue's occupancy, less the entries issued
+in the same cycle, plus the beat's valid slots is at most 16. Otherwise it waits in the skid buffer, and quad_ready
 falls when the skid buffer is full.
 
 A tile takes one slot per cycle. The stream is therefore taken at four
@@ -179,7 +179,7 @@ any one window and no close is held.
 -----------
 
 Without contention, a quad accepted on edge 0 sets its blocks in the bitmap
-on edge 15 at the latest, for the tile farthest from the intake. The bank
+on edge 16 at the latest, for the tile farthest from the intake. The bank
 swap of a close takes place on the same edge as the sets of a quad that
 would have been accepted with it.
 

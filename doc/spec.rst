@@ -113,16 +113,16 @@ as a level of a four-phase request and acknowledge, or as a qualified bus
 that is stable while its request or acknowledge is high. The crossings are
 listed below.
 
-==============================  ==========  ==================================
-Signal                          Direction   Scheme
-==============================  ==========  ==================================
-Access request                  pclk to clk Two-flop synchronizer
-Address, write data, write bit  pclk to clk Held while the request is high
-Acknowledge                     clk to pclk Two-flop synchronizer
-Read data, error bit            clk to pclk Held while the acknowledge is high
-Core reset state                clk to pclk Two-flop synchronizer
-rst_n, presetn                  pin         Two-flop reset synchronizer
-==============================  ==========  ==================================
+==============================  ============  ==================================
+Signal                          Direction     Scheme
+==============================  ============  ==================================
+Access request                  pclk to clk   Two-flop synchronizer
+Address, write data, write bit  pclk to clk   Held while the request is high
+Acknowledge                     clk to pclk   Two-flop synchronizer
+Read data, error bit            clk to pclk   Held while the acknowledge is high
+Core reset state                clk to pclk   Two-flop synchronizer
+rst_n, presetn                  pin           Two-flop reset synchronizer
+==============================  ============  ==================================
 
 Each crossing path is bounded in the constraints by set_max_delay of one
 destination period, with no hold check, so that the qualified data always
@@ -134,26 +134,93 @@ settles before the synchronized request that qualifies it.
 3.1 Intake
 ----------
 
-A two-beat skid buffer sits behind the registered quad_ready. The beat at
-its head is looked up in one cycle, in stream order, against the window
-table and against the commands of earlier slots of the same beat. The four
-next free tiles after the round-robin pointer are found in parallel from
-the registered table, and the n-th open of a beat that succeeds takes the
-n-th of them, so the lookup has no serial chain through the slots.
+A two-beat skid buffer sits behind the registered quad_ready. Its head is
+a fixed register, and the second entry takes the beat that arrives while
+quad_ready falls. The window lookup is split into a compare stage and a
+resolve stage, each one cycle long, and takes one beat per cycle in stream
+order.
 
-After lookup, the slots that go to tiles enter a 16-entry collapsing issue
-queue. Each cycle the oldest entry of each tile is eligible, unless it is a
-close whose tile is still draining, and up to four eligible entries issue,
-oldest first, into the dispatch register. An entry written on one edge can
-issue on the next, so an empty queue adds no cycle. A drain-busy bit per
-tile is set when a close issues and cleared when the drain arbiter reports
-that the tile's job has finished.
+The compare stage works on the beat at the head of the skid buffer. Each
+slot's object identifier is compared with the window table, with the
+earlier slots of the same beat, and with the slots of the beat that the
+resolve stage retires in the same cycle. Only the outcome is registered
+for the resolve stage: for each slot, whether its object is open in the
+table and the tile number, and the two match vectors.
+
+The resolve stage applies the slots in stream order. A slot starts from
+its table outcome. When it matched a slot of the previous beat, it takes
+that beat's state after the last matching slot instead, because the
+previous beat's table update lands on the same edge as the compare
+results. When it matched an earlier slot of its own beat, it takes the
+state after the last of them. The outcomes are therefore exactly those of
+section 3.3 of the interface specification. The four next free tiles after
+the round-robin pointer are found in parallel from the registered table,
+and the n-th open of a beat that succeeds takes the n-th of them, so the
+lookup has no serial chain through the table.
+
+The resolve stage retires its beat when the queue's occupancy, less the
+entries issued in the same cycle, plus the beat's valid slots is at most
+16. Otherwise the beat waits in the resolve stage, the compare stage
+holds, and quad_ready falls when the skid buffer is full. The issues of
+the same cycle must be counted. Under the rate condition of section 3.4 of
+the interface specification an entry waits at most four cycles, so up to
+12 entries remain after an issue and 16 after the append, and a check
+against the occupancy before the issue would refuse beats where the
+stream changes between one-window and four-window beats.
+
+3.1.1 Issue queue
+~~~~~~~~~~~~~~~~~
+
+The issue queue holds 16 entries. Their payloads stay in 20 fixed payload
+slots, and only a small tag moves through the collapsing order of 16
+positions. The tag fields are listed below.
+
+============  =====  ===================================================
+Field         Bits   Content
+============  =====  ===================================================
+slot          5      Payload slot of the entry
+tile          4      Target tile
+close         1      The entry is a close
+older         4      Entries of the same tile ahead of it in the queue
+first         1      No entry of the same tile is ahead of it
+held          1      A close whose tile's drain-busy bit is set
+============  =====  ===================================================
+
+Every valid slot of the resolving beat is written into a payload slot that
+was free at the start of the cycle, dropped or not, so the write enables
+come from registers. Only the slots that survive the lookup mark their
+payload slot used. The four slots beyond the queue depth hold the beat
+while the up to 16 entries present at the start of the cycle keep theirs,
+including those that issue in it.
+
+An entry is eligible when it is first of its tile and not held. Up to four
+eligible entries issue each cycle, oldest first, into the dispatch
+register, and each dispatch slot reads its payload through a 20:1
+selection. Because only the first entry of a tile is eligible, the
+entries of one tile leave in stream order. An entry written on one edge
+can issue on the next, so an empty queue adds no cycle.
+
+The first and held flags are computed in the cycle before they are used.
+An entry's older count drops by one when the first entry of its tile
+issues. A new entry's count is taken from a per-tile count of queued
+entries, less that tile's issue in the same cycle, plus the earlier
+entries of the same tile in its beat. The held flag uses the drain-busy
+bits without the issues of the same cycle. This is exact because two
+closes of one tile always have the open of the later window between them
+in the queue.
+
+A drain-busy bit per tile is set when a close issues and cleared when the
+drain arbiter reports that the tile's job has finished.
 
 With beats of one window each, [AAAA][BBBB][CCCC][DDDD], the queue holds
-four, three, two and one entries of the last four windows after each issue,
-ten in all, and issues four per cycle. The queue therefore sustains four
-quads per cycle whenever every 16 consecutive quads hold at most four of
-one window.
+ten entries at the start of each cycle, four, three, two and one of the
+last four windows, and issues four per cycle. The queue therefore sustains
+four quads per cycle whenever every 16 consecutive quads hold at most four
+of one window.
+
+The outcome of each slot is registered in the resolve stage and counted
+one cycle later. The event registers feed the register block at the east
+end of the spine, so they have only a small adder in front of them.
 
 3.2 Crossbar
 ------------
@@ -163,7 +230,9 @@ spine. The bus is registered again at a station every two tile pairs. Tiles
 2k and 2k+1 form pair k, one in each row. A 4:1 slot select for each tile
 feeds a select register beside the tile's ports, and a wake register in
 parallel with the bus register before it raises the tile's in_wake one
-cycle ahead of the slot.
+cycle ahead of the slot. The wake registers of the first segment are
+loaded from a per-tile issue mask that the intake forms beside the issue,
+because the encoded tile numbers of the dispatch slots are ready later.
 
 3.3 Tile
 --------
@@ -181,7 +250,8 @@ After a swap the tile sends a drain job with the number of records it will
 give. The arbiter at the east end keeps a count for each tile and grants
 round robin among tiles with records left, at most one grant per cycle,
 and only while the output queue has a free entry for every grant in
-flight. Because tiles lie at different distances from the arbiter, each
+flight. A flag for records left is kept as a register beside each count,
+and the first request after the pointer is found by a parallel prefix. Because tiles lie at different distances from the arbiter, each
 grant reserves the cycle in which its record will reach the east end, and
 the arbiter does not grant a tile whose arrival cycle is already taken.
 Records of all tiles therefore share one eastward return bus, merged by OR
@@ -200,14 +270,19 @@ contention, is counted below in clk edges.
 Step                                                    Edges    Cycles
 ======================================================  =======  ======
 Acceptance into the skid buffer                         0        0
-Window lookup into the issue queue                      1        1
-Issue into the dispatch register                        2        1
-Stations and tile select to the select register         3 to 6   4
-Tile input register                                     7        1
-Tile pipeline to the lane register                      8 to 14  7
-Bitmap set                                              15       1
-Total (limit 16)                                                 15
+Compare stage                                           1        1
+Resolve stage into the issue queue                      2        1
+Issue into the dispatch register                        3        1
+Stations and tile select to the select register         4 to 7   4
+Tile input register                                     8        1
+Tile pipeline to the lane register                      9 to 15  7
+Bitmap set                                              16       1
+Total (limit 16)                                                 16
 ======================================================  =======  ======
+
+The split lookup takes the one cycle of margin, so no further stage may be
+added between acceptance and the tile. The nearest tiles (pair 0) set on
+edge 13.
 
 4 Floorplan
 ===========

@@ -105,10 +105,9 @@ module tvm_drain #(
   // cycle that no earlier grant has taken.
   always_comb begin
     logic [2*NUM_TILES-1:0] first;
-    logic                   seen;
+    logic [2*NUM_TILES-1:0] seen;
 
     for (int t = 0; t < NUM_TILES; t++) begin
-      has_words[t]  = |words_left[t];
       slot_free[t]  = ~reserved[round_trip(t / 4) + 1];
       requesting[t] = has_words[t] & slot_free[t] & (credits != 5'd0);
     end
@@ -118,11 +117,15 @@ module tvm_drain #(
       search[t + NUM_TILES] = requesting[t] & ~pointer_mask[t];
     end
 
-    seen = 1'b0;
-    for (int k = 0; k < 2 * NUM_TILES; k++) begin
-      first[k] = search[k] & ~seen;
-      seen     = seen | search[k];
-    end
+    // Requests below each position, as a parallel prefix
+    seen = search;
+    for (int span = 1; span < 2 * NUM_TILES; span = span * 2)
+      for (int k = 2 * NUM_TILES - 1; k >= span; k--)
+        seen[k] = seen[k] | seen[k - span];
+
+    first[0] = search[0];
+    for (int k = 1; k < 2 * NUM_TILES; k++)
+      first[k] = search[k] & ~seen[k-1];
 
     for (int t = 0; t < NUM_TILES; t++)
       winner[t] = first[t] | first[t + NUM_TILES];
@@ -154,14 +157,20 @@ module tvm_drain #(
   end
 
   // Job counters
+  // has_words is kept as its own register beside the count, so the
+  // request does not wait for a 6-bit compare.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TILES; t++) begin
-      if (!rst_n)
+      if (!rst_n) begin
         words_left[t] <= '0;
-      else if (job_arrive[t])
+        has_words[t]  <= 1'b0;
+      end else if (job_arrive[t]) begin
         words_left[t] <= job_words[t];
-      else if (winner[t])
+        has_words[t]  <= (job_words[t] != 6'd0);
+      end else if (winner[t]) begin
         words_left[t] <= words_left[t] - 6'd1;
+        has_words[t]  <= (words_left[t] != 6'd1);
+      end
     end
   end
 

@@ -23,6 +23,7 @@ module tvm_intake #(
   output logic [3:0][3:0]       issue_tile,
   output logic [3:0][1:0]       issue_kind,
   output logic [3:0][131:0]     issue_data,
+  output logic [NUM_TILES-1:0]  issue_tiles,
 
   // Events and status
   output logic [2:0]            event_quad,
@@ -36,6 +37,7 @@ module tvm_intake #(
 );
 
   localparam int QUEUE_DEPTH = 16;
+  localparam int NUM_SLOTS   = QUEUE_DEPTH + 4;
   localparam int SEARCH_BITS = 2 * NUM_TILES;
 
   localparam logic [1:0] KIND_QUAD  = 2'd0;
@@ -66,93 +68,169 @@ module tvm_intake #(
         tile_encode = tile_encode | t[3:0];
   endfunction
 
+  function automatic logic [4:0] slot_encode(input logic [NUM_SLOTS-1:0] onehot);
+    slot_encode = '0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      if (onehot[s])
+        slot_encode = slot_encode | s[4:0];
+  endfunction
+
   // ============================================================
   // Skid buffer
   // ============================================================
 
-  logic [1:0][3:0]          skid_valid;
-  logic [1:0][3:0][149:0]   skid_slot;
-  logic                     skid_write_ptr;
-  logic                     skid_read_ptr;
-  logic [1:0]               skid_count;
-  logic                     accept;
-  logic                     lookup_go;
-  logic [1:0]               skid_count_next;
+  // The head is a fixed register, so the compare stage reads it
+  // without a pointer mux. The spare takes the beat that arrives
+  // while quad_ready falls.
+  logic [3:0]          head_valid;
+  logic [3:0][149:0]   head_slot;
+  logic [3:0]          spare_valid;
+  logic [3:0][149:0]   spare_slot;
+  logic [1:0]          skid_count;
+  logic [1:0]          skid_count_next;
+  logic                accept;
+  logic                compare_go;
+  logic                head_from_input;
+  logic                head_from_spare;
+  logic                spare_from_input;
 
   assign accept = quad_ready & (|quad_valid);
 
+  always_comb begin
+    head_from_input  = accept & ((skid_count == 2'd0) | ((skid_count == 2'd1) & compare_go));
+    head_from_spare  = compare_go & (skid_count == 2'd2);
+    spare_from_input = accept & ~head_from_input;
+
+    skid_count_next = skid_count;
+    if (accept && !compare_go)
+      skid_count_next = skid_count + 2'd1;
+    else if (!accept && compare_go)
+      skid_count_next = skid_count - 2'd1;
+  end
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (accept && (skid_write_ptr == e[0])) begin
-        skid_valid[e] <= quad_valid;
-        for (int i = 0; i < 4; i++)
-          skid_slot[e][i] <= quad_data[160*i +: 150];
-      end
+    if (head_from_input) begin
+      head_valid <= quad_valid;
+      for (int i = 0; i < 4; i++)
+        head_slot[i] <= quad_data[160*i +: 150];
+    end else if (head_from_spare) begin
+      head_valid <= spare_valid;
+      head_slot  <= spare_slot;
     end
   end
 
-  always_comb begin
-    skid_count_next = skid_count;
-    if (accept && !lookup_go)
-      skid_count_next = skid_count + 2'd1;
-    else if (!accept && lookup_go)
-      skid_count_next = skid_count - 2'd1;
+  always_ff @(posedge clk) begin
+    if (spare_from_input) begin
+      spare_valid <= quad_valid;
+      for (int i = 0; i < 4; i++)
+        spare_slot[i] <= quad_data[160*i +: 150];
+    end
   end
 
   // Ready is registered, so it promises room for the beat of the next
   // edge only, counting the beat taken on this one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_write_ptr <= 1'b0;
-      skid_read_ptr  <= 1'b0;
-      skid_count     <= 2'd0;
-      quad_ready     <= 1'b0;
+      skid_count <= 2'd0;
+      quad_ready <= 1'b0;
     end else begin
-      skid_write_ptr <= skid_write_ptr ^ accept;
-      skid_read_ptr  <= skid_read_ptr ^ lookup_go;
-      skid_count     <= skid_count_next;
-      quad_ready     <= ~skid_count_next[1];
+      skid_count <= skid_count_next;
+      quad_ready <= ~skid_count_next[1];
     end
   end
 
   // ============================================================
-  // Window lookup
+  // Compare stage
   // ============================================================
 
-  logic [3:0]                    head_valid;
-  logic [3:0][149:0]             head_slot;
-  logic [3:0][1:0]               slot_kind;
-  logic [3:0][15:0]              slot_obj;
-  logic [2:0]                    head_count;
+  logic [3:0][1:0]               head_kind;
+  logic [3:0][15:0]              head_obj;
+  logic [3:0][131:0]             head_data;
+  logic [3:0][NUM_TILES-1:0]     head_hit;
 
   logic [NUM_TILES-1:0]          table_valid;
   logic [NUM_TILES-1:0][15:0]    table_obj;
-  logic [NUM_TILES-1:0]          pointer_mask;
   logic [7:0]                    bias;
 
-  logic [4:0]                    queue_count;
+  // Resolve stage registers, declared here for the forwarding compares
+  logic                          resolve_full;
+  logic                          resolve_go;
+  logic [3:0]                    resolve_valid;
+  logic [3:0][1:0]               resolve_kind;
+  logic [3:0][15:0]              resolve_obj;
+  logic [3:0][131:0]             resolve_data;
+  logic [3:0]                    table_open;
+  logic [3:0][3:0]               table_tile;
+  logic [3:0][3:0]               beat_match;
+  logic [3:0][3:0]               prior_match;
 
-  assign head_valid = skid_valid[skid_read_ptr];
-  assign head_slot  = skid_slot[skid_read_ptr];
+  logic [3:0][3:0]               same_beat;
+  logic [3:0][3:0]               same_prior;
+
+  always_ff @(posedge clk) begin
+    bias <= lod_bias;
+  end
 
   always_comb begin
-    head_count = '0;
     for (int i = 0; i < 4; i++) begin
-      slot_kind[i] = head_slot[i][1:0];
-      slot_obj[i]  = head_slot[i][17:2];
-      head_count   = head_count + {2'b00, head_valid[i]};
+      head_kind[i] = head_slot[i][1:0];
+      head_obj[i]  = head_slot[i][17:2];
+
+      case (head_kind[i])
+        KIND_QUAD: head_data[i] = head_slot[i][149:18];
+        KIND_OPEN: head_data[i] = {84'd0, bias, head_slot[i][41:18], head_obj[i]};
+        default:   head_data[i] = '0;
+      endcase
+
+      for (int t = 0; t < NUM_TILES; t++)
+        head_hit[i][t] = table_valid[t] & (table_obj[t] == head_obj[i]);
+
+      // Earlier slots of this beat
+      for (int j = 0; j < 4; j++)
+        same_beat[i][j] = (j < i) & head_valid[j] & (head_obj[j] == head_obj[i]);
+
+      // Slots of the beat that the resolve stage retires this cycle,
+      // whose table update lands on the same edge
+      for (int j = 0; j < 4; j++)
+        same_prior[i][j] = resolve_go & resolve_valid[j] & (resolve_obj[j] == head_obj[i]);
     end
   end
 
-  // Lookup only when the queue holds room for every slot of the beat,
-  // judged before this edge's issues, so the decision stays short.
-  assign lookup_go = (skid_count != 2'd0) && ({1'b0, queue_count} + {3'b000, head_count} <= 6'd16);
+  assign compare_go = (skid_count != 2'd0) & (~resolve_full | resolve_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      resolve_full <= 1'b0;
+    else if (compare_go || resolve_go)
+      resolve_full <= compare_go;
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_go) begin
+      resolve_valid <= head_valid;
+      resolve_kind  <= head_kind;
+      resolve_obj   <= head_obj;
+      resolve_data  <= head_data;
+      beat_match    <= same_beat;
+      prior_match   <= same_prior;
+      for (int i = 0; i < 4; i++) begin
+        table_open[i] <= |head_hit[i];
+        table_tile[i] <= tile_encode(head_hit[i]);
+      end
+    end
+  end
+
+  // ============================================================
+  // Resolve stage
+  // ============================================================
 
   // Free tiles from the pointer upwards, then from tile 0
+  logic [NUM_TILES-1:0]          pointer_mask;
   logic [SEARCH_BITS-1:0]        search;
   logic [3:0]                    search_scan [SEARCH_BITS];
   logic [3:0]                    search_before [SEARCH_BITS];
   logic [3:0][NUM_TILES-1:0]     candidate;
+  logic [3:0]                    free_count;
 
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
@@ -175,52 +253,57 @@ module tvm_intake #(
       for (int t = 0; t < NUM_TILES; t++)
         candidate[n][t] = (search[t] & therm_equals(search_before[t], n))
                         | (search[t + NUM_TILES] & therm_equals(search_before[t + NUM_TILES], n));
+
+    free_count = search_scan[SEARCH_BITS-1];
   end
 
+  // State of the previous beat after each of its slots
+  logic [3:0]                    prior_open;
+  logic [3:0][3:0]               prior_tile;
+
   // Slots in stream order, each seeing the commands before it
-  logic [3:0][NUM_TILES-1:0]     table_hit;
   logic [3:0]                    slot_ok;
-  logic [3:0][NUM_TILES-1:0]     slot_target;
   logic [3:0]                    slot_seen_open;
+  logic [3:0][3:0]               slot_tile;
   logic [3:0]                    open_taken;
+  logic [3:0][3:0]               after_tile;
+  logic [3:0]                    after_open;
 
   always_comb begin
-    logic [3:0]                  after_open;
-    logic [3:0][NUM_TILES-1:0]   after_tile;
-    logic [1:0]                  opens_before;
-    logic [NUM_TILES-1:0]        seen_tile;
-    logic [NUM_TILES-1:0]        offered;
-    logic                        seen_open;
+    logic [1:0]       opens_before;
+    logic [3:0]       offered;
+    logic             seen_open;
+    logic [3:0]       seen_tile;
 
-    for (int i = 0; i < 4; i++)
-      for (int t = 0; t < NUM_TILES; t++)
-        table_hit[i][t] = table_valid[t] & (table_obj[t] == slot_obj[i]);
-
-    after_open   = '0;
-    after_tile   = '0;
     opens_before = '0;
     for (int i = 0; i < 4; i++) begin
-      seen_open = |table_hit[i];
-      seen_tile = table_hit[i];
+      seen_open = table_open[i];
+      seen_tile = table_tile[i];
+      for (int j = 0; j < 4; j++) begin
+        if (prior_match[i][j]) begin
+          seen_open = prior_open[j];
+          seen_tile = prior_tile[j];
+        end
+      end
       for (int j = 0; j < i; j++) begin
-        if (head_valid[j] && (slot_obj[j] == slot_obj[i])) begin
+        if (beat_match[i][j]) begin
           seen_open = after_open[j];
           seen_tile = after_tile[j];
         end
       end
 
-      offered = candidate[opens_before];
+      offered = tile_encode(candidate[opens_before]);
 
-      case (slot_kind[i])
-        KIND_QUAD:  slot_ok[i] = head_valid[i] & seen_open;
-        KIND_OPEN:  slot_ok[i] = head_valid[i] & ~seen_open & (|offered);
-        KIND_CLOSE: slot_ok[i] = head_valid[i] & seen_open;
+      case (resolve_kind[i])
+        KIND_QUAD:  slot_ok[i] = resolve_valid[i] & seen_open;
+        KIND_OPEN:  slot_ok[i] = resolve_valid[i] & ~seen_open & free_count[opens_before];
+        KIND_CLOSE: slot_ok[i] = resolve_valid[i] & seen_open;
         default:    slot_ok[i] = 1'b0;
       endcase
 
-      open_taken[i]     = slot_ok[i] & (slot_kind[i] == KIND_OPEN);
+      open_taken[i]     = slot_ok[i] & (resolve_kind[i] == KIND_OPEN);
       slot_seen_open[i] = seen_open;
-      slot_target[i]    = (slot_kind[i] == KIND_OPEN) ? offered : seen_tile;
+      slot_tile[i]      = (resolve_kind[i] == KIND_OPEN) ? offered : seen_tile;
 
       after_open[i] = seen_open;
       after_tile[i] = seen_tile;
@@ -228,14 +311,22 @@ module tvm_intake #(
         after_open[i] = 1'b1;
         after_tile[i] = offered;
       end
-      if (slot_ok[i] && (slot_kind[i] == KIND_CLOSE))
+      if (slot_ok[i] && (resolve_kind[i] == KIND_CLOSE))
         after_open[i] = 1'b0;
 
       opens_before = opens_before + {1'b0, open_taken[i]};
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (resolve_go) begin
+      prior_open <= after_open;
+      prior_tile <= after_tile;
+    end
+  end
+
   // Table update
+  logic [3:0][NUM_TILES-1:0]     slot_onehot;
   logic [NUM_TILES-1:0]          tile_opened;
   logic [NUM_TILES-1:0]          tile_closed;
   logic [NUM_TILES-1:0]          last_opened;
@@ -247,15 +338,17 @@ module tvm_intake #(
     last_opened = '0;
     opened_obj  = '0;
     for (int i = 0; i < 4; i++) begin
+      for (int t = 0; t < NUM_TILES; t++)
+        slot_onehot[i][t] = (slot_tile[i] == t[3:0]);
       if (open_taken[i]) begin
-        tile_opened = tile_opened | slot_target[i];
-        last_opened = slot_target[i];
+        tile_opened = tile_opened | slot_onehot[i];
+        last_opened = slot_onehot[i];
         for (int t = 0; t < NUM_TILES; t++)
-          if (slot_target[i][t])
-            opened_obj[t] = slot_obj[i];
+          if (slot_onehot[i][t])
+            opened_obj[t] = resolve_obj[i];
       end
-      if (slot_ok[i] && (slot_kind[i] == KIND_CLOSE))
-        tile_closed = tile_closed | slot_target[i];
+      if (slot_ok[i] && (resolve_kind[i] == KIND_CLOSE))
+        tile_closed = tile_closed | slot_onehot[i];
     end
   end
 
@@ -263,7 +356,7 @@ module tvm_intake #(
     if (!rst_n) begin
       table_valid  <= '0;
       pointer_mask <= '0;
-    end else if (lookup_go) begin
+    end else if (resolve_go) begin
       table_valid <= (table_valid | tile_opened) & ~tile_closed;
       if (|tile_opened)
         for (int t = 0; t < NUM_TILES; t++)
@@ -273,134 +366,276 @@ module tvm_intake #(
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TILES; t++)
-      if (lookup_go && tile_opened[t])
+      if (resolve_go && tile_opened[t])
         table_obj[t] <= opened_obj[t];
   end
 
-  always_ff @(posedge clk) begin
-    bias <= lod_bias;
-  end
+  // ============================================================
+  // Payload slots
+  // ============================================================
 
-  // Entries formed from the surviving slots
-  logic [3:0][3:0]               new_tile;
-  logic [3:0][131:0]             new_data;
-  logic [3:0]                    survive;
-  logic [3:0][2:0]               survive_rank;
-  logic [2:0]                    survive_count;
+  // Four slots beyond the queue depth let the beat be written into
+  // slots that were free at the start of the cycle, while the entries
+  // issued in the same cycle still hold theirs.
+  logic [NUM_SLOTS-1:0]          slot_used;
+  logic [NUM_SLOTS-1:0][1:0]     slot_kind;
+  logic [NUM_SLOTS-1:0][131:0]   slot_data;
+  logic [3:0]                    free_scan [NUM_SLOTS];
+  logic [3:0]                    free_before [NUM_SLOTS];
+  logic [3:0][NUM_SLOTS-1:0]     write_select;
+  logic [3:0][4:0]               write_slot;
+  logic [2:0]                    valid_rank [4];
 
   always_comb begin
-    survive_count = '0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      free_scan[s] = {3'b000, ~slot_used[s]};
+
+    for (int span = 1; span < NUM_SLOTS; span = span * 2)
+      for (int s = NUM_SLOTS - 1; s >= span; s--)
+        free_scan[s] = therm_add(free_scan[s], free_scan[s - span]);
+
+    free_before[0] = 4'b0000;
+    for (int s = 1; s < NUM_SLOTS; s++)
+      free_before[s] = free_scan[s-1];
+
+    // Every valid slot of the beat is written, dropped or not, so the
+    // write enables come straight from registers.
+    valid_rank[0] = '0;
+    for (int i = 1; i < 4; i++)
+      valid_rank[i] = valid_rank[i-1] + {2'b00, resolve_valid[i-1]};
+
     for (int i = 0; i < 4; i++) begin
-      survive[i]      = slot_ok[i] & lookup_go;
-      survive_rank[i] = survive_count;
-      survive_count   = survive_count + {2'b00, survive[i]};
-      new_tile[i]     = tile_encode(slot_target[i]);
-
-      case (slot_kind[i])
-        KIND_QUAD: new_data[i] = head_slot[i][149:18];
-        KIND_OPEN: new_data[i] = {84'd0, bias, head_slot[i][41:18], slot_obj[i]};
-        default:   new_data[i] = '0;
-      endcase
+      for (int s = 0; s < NUM_SLOTS; s++)
+        write_select[i][s] = resolve_full & resolve_valid[i] & ~slot_used[s]
+                           & therm_equals(free_before[s], int'(valid_rank[i]));
+      write_slot[i] = slot_encode(write_select[i]);
     end
   end
 
-  // ============================================================
-  // Issue queue
-  // ============================================================
+  logic [NUM_SLOTS-1:0]          slot_write;
+  logic [NUM_SLOTS-1:0][1:0]     write_kind;
+  logic [NUM_SLOTS-1:0][131:0]   write_data;
 
-  logic [QUEUE_DEPTH-1:0][3:0]   queue_tile;
-  logic [QUEUE_DEPTH-1:0][1:0]   queue_kind;
-  logic [QUEUE_DEPTH-1:0][131:0] queue_data;
-  logic [QUEUE_DEPTH-1:0]        queue_valid;
-  logic [NUM_TILES-1:0]          drain_busy;
-  logic                          done_valid_q;
-  logic [3:0]                    done_tile_q;
-
-  logic [QUEUE_DEPTH-1:0]        eligible;
-  logic [QUEUE_DEPTH-1:0]        issue;
-  logic [3:0]                    issue_scan [QUEUE_DEPTH];
-  logic [3:0]                    issue_before [QUEUE_DEPTH];
-  logic [3:0]                    issue_total;
-  logic                          older_same;
-
-  // Eligibility, oldest entry of its tile
   always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++)
-      queue_valid[e] = (queue_count > e[4:0]);
-
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      older_same = 1'b0;
-      for (int f = 0; f < e; f++)
-        older_same = older_same | (queue_valid[f] & (queue_tile[f] == queue_tile[e]));
-      eligible[e] = queue_valid[e] & ~older_same
-                  & ~((queue_kind[e] == KIND_CLOSE) & drain_busy[queue_tile[e]]);
-    end
-
-    for (int e = 0; e < QUEUE_DEPTH; e++)
-      issue_scan[e] = {3'b000, eligible[e]};
-
-    for (int span = 1; span < QUEUE_DEPTH; span = span * 2)
-      for (int e = QUEUE_DEPTH - 1; e >= span; e--)
-        issue_scan[e] = therm_add(issue_scan[e], issue_scan[e - span]);
-
-    issue_before[0] = 4'b0000;
-    for (int e = 1; e < QUEUE_DEPTH; e++)
-      issue_before[e] = issue_scan[e-1];
-
-    for (int e = 0; e < QUEUE_DEPTH; e++)
-      issue[e] = eligible[e] & ~issue_before[e][3];
-
-    issue_total = issue_scan[QUEUE_DEPTH-1];
-  end
-
-  // Dispatch slot n takes the n-th issued entry
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      issue_valid[n] = issue_total[n];
-      issue_tile[n]  = '0;
-      issue_kind[n]  = '0;
-      issue_data[n]  = '0;
-      for (int e = n; e < QUEUE_DEPTH; e++) begin
-        if (issue[e] && therm_equals(issue_before[e], n)) begin
-          issue_tile[n] = issue_tile[n] | queue_tile[e];
-          issue_kind[n] = issue_kind[n] | queue_kind[e];
-          issue_data[n] = issue_data[n] | queue_data[e];
-        end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_write[s] = 1'b0;
+      write_kind[s] = '0;
+      write_data[s] = '0;
+      for (int i = 0; i < 4; i++) begin
+        slot_write[s] = slot_write[s] | write_select[i][s];
+        write_kind[s] = write_kind[s] | ({2{write_select[i][s]}} & resolve_kind[i]);
+        write_data[s] = write_data[s] | ({132{write_select[i][s]}} & resolve_data[i]);
       end
     end
   end
 
-  // Collapse and append
-  logic [4:0]                    issue_count;
-  logic [4:0]                    remain_count;
-  logic [QUEUE_DEPTH-1:0]        position_load;
-  logic [QUEUE_DEPTH-1:0][3:0]   position_tile;
-  logic [QUEUE_DEPTH-1:0][1:0]   position_kind;
-  logic [QUEUE_DEPTH-1:0][131:0] position_data;
-  logic [QUEUE_DEPTH-1:0]        remain_at;
-  logic                          take;
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (slot_write[s]) begin
+        slot_kind[s] <= write_kind[s];
+        slot_data[s] <= write_data[s];
+      end
+    end
+  end
+
+  // ============================================================
+  // Issue order
+  // ============================================================
+
+  // Each entry keeps its payload slot, its tile, and the number of
+  // older entries of the same tile, so eligibility is a register.
+  logic [4:0]                      queue_count;
+  logic [QUEUE_DEPTH-1:0]          order_valid;
+  logic [QUEUE_DEPTH-1:0][4:0]     order_slot;
+  logic [QUEUE_DEPTH-1:0][3:0]     order_tile;
+  logic [QUEUE_DEPTH-1:0]          order_close;
+  logic [QUEUE_DEPTH-1:0][3:0]     order_older;
+  logic [QUEUE_DEPTH-1:0]          order_first;
+  logic [QUEUE_DEPTH-1:0]          order_held;
+  logic [NUM_TILES-1:0][4:0]       tile_pending;
+  logic [NUM_TILES-1:0]            drain_busy;
+  logic                            done_valid_q;
+  logic [3:0]                      done_tile_q;
+
+  logic [QUEUE_DEPTH-1:0]          eligible;
+  logic [QUEUE_DEPTH-1:0]          issue;
+  logic [3:0]                      issue_scan [QUEUE_DEPTH];
+  logic [3:0]                      issue_before [QUEUE_DEPTH];
+  logic [3:0]                      issue_total;
+  logic [3:0][QUEUE_DEPTH-1:0]     lane_select;
+  logic [3:0][NUM_SLOTS-1:0]       lane_slot;
+  logic [NUM_SLOTS-1:0]            slot_freed;
+
+  // Oldest four eligible entries
+  always_comb begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      order_valid[p] = (queue_count > p[4:0]);
+      eligible[p]    = order_valid[p] & order_first[p] & ~order_held[p];
+    end
+
+    for (int p = 0; p < QUEUE_DEPTH; p++)
+      issue_scan[p] = {3'b000, eligible[p]};
+
+    for (int span = 1; span < QUEUE_DEPTH; span = span * 2)
+      for (int p = QUEUE_DEPTH - 1; p >= span; p--)
+        issue_scan[p] = therm_add(issue_scan[p], issue_scan[p - span]);
+
+    issue_before[0] = 4'b0000;
+    for (int p = 1; p < QUEUE_DEPTH; p++)
+      issue_before[p] = issue_scan[p-1];
+
+    for (int p = 0; p < QUEUE_DEPTH; p++)
+      issue[p] = eligible[p] & ~issue_before[p][3];
+
+    issue_total = issue_scan[QUEUE_DEPTH-1];
+
+    for (int n = 0; n < 4; n++)
+      for (int p = 0; p < QUEUE_DEPTH; p++)
+        lane_select[n][p] = (p >= n) & issue[p] & therm_equals(issue_before[p], n);
+  end
+
+  // Dispatch slot n takes the n-th issued entry
+  always_comb begin
+    slot_freed  = '0;
+    issue_tiles = '0;
+    for (int n = 0; n < 4; n++) begin
+      issue_valid[n] = issue_total[n];
+      issue_tile[n]  = '0;
+      lane_slot[n]   = '0;
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        issue_tile[n] = issue_tile[n] | ({4{lane_select[n][p]}} & order_tile[p]);
+        for (int s = 0; s < NUM_SLOTS; s++)
+          lane_slot[n][s] = lane_slot[n][s] | (lane_select[n][p] & (order_slot[p] == s[4:0]));
+      end
+
+      issue_kind[n] = '0;
+      issue_data[n] = '0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        issue_kind[n] = issue_kind[n] | ({2{lane_slot[n][s]}} & slot_kind[s]);
+        issue_data[n] = issue_data[n] | ({132{lane_slot[n][s]}} & slot_data[s]);
+      end
+      slot_freed = slot_freed | lane_slot[n];
+    end
+
+    for (int p = 0; p < QUEUE_DEPTH; p++)
+      for (int t = 0; t < NUM_TILES; t++)
+        if (issue[p] && (order_tile[p] == t[3:0]))
+          issue_tiles[t] = 1'b1;
+  end
+
+  // Room check, counting the entries issued in this cycle
+  logic [2:0]                      resolve_count;
+  logic [5:0]                      room_need;
+  logic [4:0]                      remain_count;
 
   always_comb begin
-    issue_count  = 5'(issue_total[0]) + 5'(issue_total[1]) + 5'(issue_total[2]) + 5'(issue_total[3]);
-    remain_count = queue_count - issue_count;
+    resolve_count = '0;
+    for (int i = 0; i < 4; i++)
+      resolve_count = resolve_count + {2'b00, resolve_full & resolve_valid[i]};
+    room_need    = {1'b0, queue_count} + {3'b000, resolve_count};
+    remain_count = queue_count - (5'(issue_total[0]) + 5'(issue_total[1]) + 5'(issue_total[2]) + 5'(issue_total[3]));
+  end
+
+  always_comb begin
+    case (room_need)
+      6'd17:   resolve_go = resolve_full & issue_total[0];
+      6'd18:   resolve_go = resolve_full & issue_total[1];
+      6'd19:   resolve_go = resolve_full & issue_total[2];
+      6'd20:   resolve_go = resolve_full & issue_total[3];
+      default: resolve_go = resolve_full;
+    endcase
+  end
+
+  // Entries formed from the surviving slots
+  logic [3:0]                      survive;
+  logic [3:0][2:0]                 survive_rank;
+  logic [2:0]                      survive_count;
+  logic [3:0][3:0]                 new_older;
+  logic [3:0]                      new_first;
+  logic [3:0]                      new_held;
+  logic [NUM_TILES-1:0]            busy_kept;
+  logic [NUM_TILES-1:0]            done_clear;
+
+  always_comb begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      done_clear[t] = done_valid_q & (done_tile_q == t[3:0]);
+      busy_kept[t]  = drain_busy[t] & ~done_clear[t];
+    end
+
+    survive_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      survive[i]      = slot_ok[i] & resolve_go;
+      survive_rank[i] = survive_count;
+      survive_count   = survive_count + {2'b00, survive[i]};
+    end
+
+    // Older entries of the tile: those left in the queue after this
+    // cycle's issue, then the earlier new entries of the beat
+    for (int i = 0; i < 4; i++) begin
+      logic [4:0] older;
+      older = '0;
+      for (int t = 0; t < NUM_TILES; t++)
+        if (slot_onehot[i][t])
+          older = older | (tile_pending[t] - {4'd0, issue_tiles[t]});
+      for (int j = 0; j < i; j++)
+        older = older + {4'd0, slot_ok[j] & (slot_tile[j] == slot_tile[i])};
+      new_older[i] = older[3:0];
+      new_first[i] = (older == 5'd0);
+      new_held[i]  = (resolve_kind[i] == KIND_CLOSE) & (|(slot_onehot[i] & busy_kept));
+    end
+  end
+
+  // Collapse and append
+  logic [QUEUE_DEPTH-1:0][3:0]     next_older;
+  logic [QUEUE_DEPTH-1:0]          next_first;
+  logic [QUEUE_DEPTH-1:0]          next_held;
+  logic [QUEUE_DEPTH-1:0]          tile_leaves;
+  logic [QUEUE_DEPTH-1:0]          position_load;
+  logic [QUEUE_DEPTH-1:0][4:0]     position_slot;
+  logic [QUEUE_DEPTH-1:0][3:0]     position_tile;
+  logic [QUEUE_DEPTH-1:0]          position_close;
+  logic [QUEUE_DEPTH-1:0][3:0]     position_older;
+  logic [QUEUE_DEPTH-1:0]          position_first;
+  logic [QUEUE_DEPTH-1:0]          position_held;
+  logic [QUEUE_DEPTH-1:0]          remain_at;
+  logic                            take;
+
+  always_comb begin
+    // An entry loses one older entry when the head of its tile issues
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      tile_leaves[p] = 1'b0;
+      for (int q = 0; q < p; q++)
+        tile_leaves[p] = tile_leaves[p] | (issue[q] & (order_tile[q] == order_tile[p]));
+      next_older[p] = order_older[p] - {3'd0, tile_leaves[p]};
+      next_first[p] = order_first[p] | ((order_older[p] == 4'd1) & tile_leaves[p]);
+      // Held ignores this cycle's issues, which is exact because two
+      // closes of one tile always have an open between them.
+      next_held[p]  = order_close[p] & (|(busy_kept & (NUM_TILES'(1) << order_tile[p])));
+    end
 
     for (int p = 0; p < QUEUE_DEPTH; p++)
       remain_at[p] = (remain_count == p[4:0]);
 
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      position_load[p] = 1'b0;
-      position_tile[p] = '0;
-      position_kind[p] = '0;
-      position_data[p] = '0;
+      position_load[p]  = 1'b0;
+      position_slot[p]  = '0;
+      position_tile[p]  = '0;
+      position_close[p] = 1'b0;
+      position_older[p] = '0;
+      position_first[p] = 1'b0;
+      position_held[p]  = 1'b0;
 
-      for (int s = 1; s <= 4; s++) begin
+      for (int s = 0; s <= 4; s++) begin
         if (p + s < QUEUE_DEPTH) begin
-          take = queue_valid[p+s] & ~issue[p+s] & therm_equals(issue_before[p+s], s);
+          take = order_valid[p+s] & ~issue[p+s] & therm_equals(issue_before[p+s], s);
           if (take) begin
-            position_load[p] = 1'b1;
-            position_tile[p] = position_tile[p] | queue_tile[p+s];
-            position_kind[p] = position_kind[p] | queue_kind[p+s];
-            position_data[p] = position_data[p] | queue_data[p+s];
+            position_load[p]  = 1'b1;
+            position_slot[p]  = position_slot[p]  | order_slot[p+s];
+            position_tile[p]  = position_tile[p]  | order_tile[p+s];
+            position_close[p] = position_close[p] | order_close[p+s];
+            position_older[p] = position_older[p] | next_older[p+s];
+            position_first[p] = position_first[p] | next_first[p+s];
+            position_held[p]  = position_held[p]  | next_held[p+s];
           end
         end
       end
@@ -411,10 +646,13 @@ module tvm_intake #(
           if (p >= r)
             take = take | (survive[i] & (survive_rank[i] == r[2:0]) & remain_at[p-r]);
         if (take) begin
-          position_load[p] = 1'b1;
-          position_tile[p] = position_tile[p] | new_tile[i];
-          position_kind[p] = position_kind[p] | slot_kind[i];
-          position_data[p] = position_data[p] | new_data[i];
+          position_load[p]  = 1'b1;
+          position_slot[p]  = position_slot[p]  | write_slot[i];
+          position_tile[p]  = position_tile[p]  | slot_tile[i];
+          position_close[p] = position_close[p] | (resolve_kind[i] == KIND_CLOSE);
+          position_older[p] = position_older[p] | new_older[i];
+          position_first[p] = position_first[p] | new_first[i];
+          position_held[p]  = position_held[p]  | new_held[i];
         end
       end
     end
@@ -423,36 +661,53 @@ module tvm_intake #(
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
       if (position_load[p]) begin
-        queue_tile[p] <= position_tile[p];
-        queue_kind[p] <= position_kind[p];
-        queue_data[p] <= position_data[p];
+        order_slot[p]  <= position_slot[p];
+        order_tile[p]  <= position_tile[p];
+        order_close[p] <= position_close[p];
+        order_older[p] <= position_older[p];
+        order_first[p] <= position_first[p];
+        order_held[p]  <= position_held[p];
       end
     end
   end
 
-  // Drain-busy bits
-  logic [NUM_TILES-1:0]          close_issued;
-  logic [NUM_TILES-1:0]          done_clear;
+  // Slot use, per-tile counts and drain-busy bits
+  logic [NUM_SLOTS-1:0]            slot_taken;
+  logic [NUM_TILES-1:0]            close_issued;
+  logic [NUM_TILES-1:0][2:0]       tile_added;
 
   always_comb begin
+    slot_taken = '0;
+    for (int i = 0; i < 4; i++)
+      if (survive[i])
+        slot_taken = slot_taken | write_select[i];
+
     close_issued = '0;
-    done_clear   = '0;
-    for (int e = 0; e < QUEUE_DEPTH; e++)
+    for (int p = 0; p < QUEUE_DEPTH; p++)
       for (int t = 0; t < NUM_TILES; t++)
-        if (issue[e] && (queue_kind[e] == KIND_CLOSE) && (queue_tile[e] == t[3:0]))
+        if (issue[p] && order_close[p] && (order_tile[p] == t[3:0]))
           close_issued[t] = 1'b1;
-    for (int t = 0; t < NUM_TILES; t++)
-      done_clear[t] = done_valid_q & (done_tile_q == t[3:0]);
+
+    for (int t = 0; t < NUM_TILES; t++) begin
+      tile_added[t] = '0;
+      for (int i = 0; i < 4; i++)
+        tile_added[t] = tile_added[t] + {2'b00, survive[i] & slot_onehot[i][t]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count  <= '0;
+      slot_used    <= '0;
+      tile_pending <= '0;
       drain_busy   <= '0;
       done_valid_q <= 1'b0;
     end else begin
       queue_count  <= remain_count + {2'b00, survive_count};
-      drain_busy   <= (drain_busy & ~done_clear) | close_issued;
+      slot_used    <= (slot_used & ~slot_freed) | slot_taken;
+      for (int t = 0; t < NUM_TILES; t++)
+        tile_pending[t] <= tile_pending[t] - {4'd0, issue_tiles[t]} + {2'b00, tile_added[t]};
+      drain_busy   <= busy_kept | close_issued;
       done_valid_q <= done_valid;
     end
   end
@@ -465,41 +720,42 @@ module tvm_intake #(
   // Events and status
   // ============================================================
 
-  logic [2:0] count_quad;
-  logic [2:0] count_not_open;
-  logic [2:0] count_dup_open;
-  logic [2:0] count_bad_close;
-  logic [2:0] count_reserved;
-  logic [2:0] count_no_tile;
-  logic       looked_up;
+  // Outcomes are registered per slot and counted a cycle later, so the
+  // event registers, which feed the register block at the far end of
+  // the spine, have no lookup logic in front of them.
+  logic [3:0] outcome_quad;
+  logic [3:0] outcome_not_open;
+  logic [3:0] outcome_dup_open;
+  logic [3:0] outcome_bad_close;
+  logic [3:0] outcome_reserved;
+  logic [3:0] outcome_no_tile;
+  logic [3:0] looked_up;
 
-  always_comb begin
-    count_quad      = '0;
-    count_not_open  = '0;
-    count_dup_open  = '0;
-    count_bad_close = '0;
-    count_reserved  = '0;
-    count_no_tile   = '0;
-    for (int i = 0; i < 4; i++) begin
-      looked_up = lookup_go & head_valid[i];
-      case (slot_kind[i])
-        KIND_QUAD: begin
-          count_quad     = count_quad + {2'b00, looked_up};
-          count_not_open = count_not_open + {2'b00, looked_up & ~slot_seen_open[i]};
-        end
-        KIND_OPEN: begin
-          count_dup_open = count_dup_open + {2'b00, looked_up & slot_seen_open[i]};
-          count_no_tile  = count_no_tile + {2'b00, looked_up & ~slot_seen_open[i] & ~slot_ok[i]};
-        end
-        KIND_CLOSE: begin
-          count_bad_close = count_bad_close + {2'b00, looked_up & ~slot_seen_open[i]};
-        end
-        default: begin
-          count_reserved = count_reserved + {2'b00, looked_up};
-        end
-      endcase
+  assign looked_up = {4{resolve_go}} & resolve_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_quad      <= '0;
+      outcome_not_open  <= '0;
+      outcome_dup_open  <= '0;
+      outcome_bad_close <= '0;
+      outcome_reserved  <= '0;
+      outcome_no_tile   <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        outcome_quad[i]      <= looked_up[i] & (resolve_kind[i] == KIND_QUAD);
+        outcome_not_open[i]  <= looked_up[i] & (resolve_kind[i] == KIND_QUAD) & ~slot_seen_open[i];
+        outcome_dup_open[i]  <= looked_up[i] & (resolve_kind[i] == KIND_OPEN) & slot_seen_open[i];
+        outcome_no_tile[i]   <= looked_up[i] & (resolve_kind[i] == KIND_OPEN) & ~slot_seen_open[i] & ~slot_ok[i];
+        outcome_bad_close[i] <= looked_up[i] & (resolve_kind[i] == KIND_CLOSE) & ~slot_seen_open[i];
+        outcome_reserved[i]  <= looked_up[i] & (resolve_kind[i] == 2'd3);
+      end
     end
   end
+
+  function automatic logic [2:0] count_ones(input logic [3:0] bits);
+    count_ones = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]} + {2'b00, bits[3]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -510,12 +766,12 @@ module tvm_intake #(
       event_reserved  <= '0;
       event_no_tile   <= '0;
     end else begin
-      event_quad      <= count_quad;
-      event_not_open  <= count_not_open;
-      event_dup_open  <= count_dup_open;
-      event_bad_close <= count_bad_close;
-      event_reserved  <= count_reserved;
-      event_no_tile   <= count_no_tile;
+      event_quad      <= count_ones(outcome_quad);
+      event_not_open  <= count_ones(outcome_not_open);
+      event_dup_open  <= count_ones(outcome_dup_open);
+      event_bad_close <= count_ones(outcome_bad_close);
+      event_reserved  <= count_ones(outcome_reserved);
+      event_no_tile   <= count_ones(outcome_no_tile);
     end
   end
 

@@ -119,7 +119,7 @@ module tvm_regs #(
   // reset.
   assign immediate   = is_pclk_register | ~is_core_register | core_reset_apb;
   assign apb_pready  = access & preset_n & (immediate | done);
-  assign apb_pslverr = ~is_pclk_register & (core_reset_apb | ~done);
+  assign apb_pslverr = access & ~is_pclk_register & (core_reset_apb | ~done);
   assign start       = apb_psel & ~immediate & ~pending & ~done;
 
   always_comb begin

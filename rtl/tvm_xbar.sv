@@ -14,6 +14,7 @@ module tvm_xbar #(
   input  logic [3:0][3:0]               issue_tile,
   input  logic [3:0][1:0]               issue_kind,
   input  logic [3:0][131:0]             issue_data,
+  input  logic [NUM_TILES-1:0]          issue_tiles,
 
   // Reset along the spine
   output logic [NUM_SEGMENTS-1:0]       stage_rst_n,
@@ -94,7 +95,10 @@ module tvm_xbar #(
         select_kind = '0;
         select_data = '0;
         for (int n = 0; n < 4; n++) begin
-          wake_match[n] = feed_valid[s][n] & (feed_tile[s][n] == 4'(t));
+          if (s == 0)
+            wake_match[n] = (n == 0) & issue_tiles[t];
+          else
+            wake_match[n] = feed_valid[s][n] & (feed_tile[s][n] == 4'(t));
           slot_match[n] = bus_valid[s][n] & (bus_tile[s][n] == 4'(t));
           if (slot_match[n]) begin
             select_kind = select_kind | bus_kind[s][n];
@@ -104,7 +108,9 @@ module tvm_xbar #(
       end
 
       // Wake is loaded beside the bus register from the same feed, so it
-      // leads in_valid by exactly one cycle.
+      // leads in_valid by exactly one cycle. The first segment takes the
+      // intake's per-tile issue mask, which is ready before the encoded
+      // tile numbers.
       always_ff @(posedge clk) begin
         if (!stage_rst_n[s]) begin
           in_wake[t]  <= 1'b0;
