@@ -1,0 +1,55 @@
+# ==============================================================
+# config.mk: flow settings of the marker top
+# ==============================================================
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# ==============================================================
+# Design
+# ==============================================================
+
+export DESIGN_NAME     = tvm_top
+export DESIGN_NICKNAME = tvm_top
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(sort $(wildcard $(TOP_ROOT)/rtl/tvm_*.sv))
+export SDC_FILE        = $(TOP_ROOT)/flow/constraints/tvm_top.sdc
+export SHIFT_SDC_FILE  = $(TOP_ROOT)/flow/constraints/tvm_top_shift.sdc
+
+# ==============================================================
+# Synthesis
+# ==============================================================
+# The tile is a black box here: the netlist needs only its ports,
+# and its views join from the floorplan on. DONT_USE_CELLS is given
+# on make's command line, because the platform overwrites it.
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = tvm_tile
+export SYNTH_SCRIPT           = $(TOP_ROOT)/flow/tvm_top/synth.tcl
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ==============================================================
+# Floorplan
+# ==============================================================
+
+export TOP_TILE_MASTER   = tvm_tile
+export TOP_CHANNEL       = 6.0
+export TOP_SPINE_HEIGHT  = 60.0
+export TOP_CORE_MARGIN   = 1.08
+export TOP_HALO_X        = 3.0
+export TOP_HALO_Y        = 1.08
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+export TOP_SCAN_MAX_CHAIN = 350
+
+# ==============================================================
+# Placement
+# ==============================================================
+
+export PLACE_DENSITY      = 0.60
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
