@@ -179,7 +179,8 @@ any one window and no close is held.
 -----------
 
 Without contention, a quad accepted on edge 0 sets its blocks in the bitmap
-on edge 16 at the latest, for the tile farthest from the intake. The bank
+on edge 15 at the latest, for the tile farthest from the intake, and on
+edge 12 for the nearest. The bank
 swap of a close takes place on the same edge as the sets of a quad that
 would have been accepted with it.
 

@@ -171,14 +171,15 @@ stream changes between one-window and four-window beats.
 3.1.1 Issue queue
 ~~~~~~~~~~~~~~~~~
 
-The issue queue holds 16 entries. Their payloads stay in 20 fixed payload
-slots, and only a small tag moves through the collapsing order of 16
-positions. The tag fields are listed below.
+The issue queue holds 16 entries. Their payloads stay in 28 fixed payload
+slots, arranged as four columns of seven, and only a small tag moves
+through the collapsing order of 16 positions. The tag fields are listed
+below.
 
 ============  =====  ===================================================
 Field         Bits   Content
 ============  =====  ===================================================
-slot          5      Payload slot of the entry
+slot          5      Payload slot of the entry, 4 x row + column
 tile          4      Target tile
 close         1      The entry is a close
 older         4      Entries of the same tile ahead of it in the queue
@@ -186,12 +187,17 @@ first         1      No entry of the same tile is ahead of it
 held          1      A close whose tile's drain-busy bit is set
 ============  =====  ===================================================
 
-Every valid slot of the resolving beat is written into a payload slot that
-was free at the start of the cycle, dropped or not, so the write enables
-come from registers. Only the slots that survive the lookup mark their
-payload slot used. The four slots beyond the queue depth hold the beat
-while the up to 16 entries present at the start of the cycle keep theirs,
-including those that issue in it.
+Slot i of the resolving beat is always written into column i, into the
+lowest payload slot of that column that was free at the start of the
+cycle. The payload therefore needs no write select, and each dispatch
+slot reads its payload through a 28:1 selection. Every valid slot is
+written, dropped or not, so the write enables come from registers. Only
+the slots that survive the lookup mark their payload slot used, and a
+payload slot is freed on the edge on which its entry issues. A beat is
+retired only when every column in which it has a valid slot has a free
+payload slot. Seven per column are needed for the full rate, because
+six per column hold the sustained workload of the testbench for 28 of
+its 2,000 cycles and five for 93.
 
 An entry is eligible when it is first of its tile and not held. Up to four
 eligible entries issue each cycle, oldest first, into the dispatch
@@ -228,11 +234,20 @@ end of the spine, so they have only a small adder in front of them.
 The dispatch register at the west end drives a four-slot bus east along the
 spine. The bus is registered again at a station every two tile pairs. Tiles
 2k and 2k+1 form pair k, one in each row. A 4:1 slot select for each tile
-feeds a select register beside the tile's ports, and a wake register in
-parallel with the bus register before it raises the tile's in_wake one
-cycle ahead of the slot. The wake registers of the first segment are
-loaded from a per-tile issue mask that the intake forms beside the issue,
-because the encoded tile numbers of the dispatch slots are ready later.
+drives the tile's ``in_`` ports directly from the bus register of its segment,
+and the tile's own input register is the capture. The path into the tile
+is therefore the bus register's clock-to-output, the select and up to
+about 120 um of wire to the tile's south-edge pins.
+
+in_wake must be high one cycle ahead of in_valid, so it comes from one
+stage earlier than the segment's bus register. For segments 2 and 3 a
+wake register beside the tiles is loaded from the slot tiles of the bus
+register two segments back, and for segment 1 from a per-tile issue mask
+that the intake forms beside the issue, because the encoded tile numbers
+of the dispatch slots are ready later. Segment 0 has no earlier stage, so
+its tiles take a per-tile flag of the intake that is high while the issue
+queue holds an entry of the tile. That flag is high in every cycle in
+which the tile can issue, and longer while a close is held.
 
 3.3 Tile
 --------
@@ -257,8 +272,20 @@ the arbiter does not grant a tile whose arrival cycle is already taken.
 Records of all tiles therefore share one eastward return bus, merged by OR
 at each station, without collisions.
 
+The arbiter keeps a credit flag beside the credit count, and the first
+request at or after the pointer and the first request overall are found
+by two 16-bit prefixes in parallel rather than one 32-bit prefix.
+
 rec_ready drives the output register's load enable and the output queue's
-read pointer directly. Only the credit count uses a registered copy.
+read pointer directly. The queue's next count and its non-empty flag are
+formed for both outcomes ahead of rec_ready, which only selects between
+them. Only the credit count uses a registered copy.
+
+The drain takes its reset from its own ``tvm_reset_sync`` on rst_n at
+the east end rather than from the west synchronizer, so that rec_valid
+falls on the third edge after rst_n without a path across the die. The
+two synchronizers can release one cycle apart, which is harmless because
+no drain job can reach the arbiter within several cycles of the release.
 
 3.5 Latency
 -----------
@@ -273,16 +300,15 @@ Acceptance into the skid buffer                         0        0
 Compare stage                                           1        1
 Resolve stage into the issue queue                      2        1
 Issue into the dispatch register                        3        1
-Stations and tile select to the select register         4 to 7   4
-Tile input register                                     8        1
-Tile pipeline to the lane register                      9 to 15  7
-Bitmap set                                              16       1
-Total (limit 16)                                                 16
+Stations to the farthest bus register                   4 to 6   3
+Tile select into the tile input register                7        1
+Tile pipeline to the lane register                      8 to 14  7
+Bitmap set                                              15       1
+Total (limit 16)                                                 15
 ======================================================  =======  ======
 
-The split lookup takes the one cycle of margin, so no further stage may be
-added between acceptance and the tile. The nearest tiles (pair 0) set on
-edge 13.
+The tile select has no register of its own, which gives back one cycle of
+margin. The nearest tiles (pair 0) set on edge 12.
 
 4 Floorplan
 ===========

@@ -93,9 +93,12 @@ module tvm_drain #(
   logic [NUM_TILES-1:0]          pointer_mask;
   logic [RESERVE_BITS:1]         reserved;
   logic [4:0]                    credits;
+  logic                          credit_ok;
   logic                          pop_q;
 
-  logic [2*NUM_TILES-1:0]        search;
+  logic [NUM_TILES-1:0]          above;
+  logic [NUM_TILES-1:0]          first_above;
+  logic [NUM_TILES-1:0]          first_any;
   logic [NUM_TILES-1:0]          winner;
   logic                          grant;
   logic [3:0]                    grant_tile;
@@ -104,31 +107,34 @@ module tvm_drain #(
   // A grant is allowed only where its record reaches the east end on a
   // cycle that no earlier grant has taken.
   always_comb begin
-    logic [2*NUM_TILES-1:0] first;
-    logic [2*NUM_TILES-1:0] seen;
+    logic [NUM_TILES-1:0] seen_above;
+    logic [NUM_TILES-1:0] seen_any;
 
     for (int t = 0; t < NUM_TILES; t++) begin
       slot_free[t]  = ~reserved[round_trip(t / 4) + 1];
-      requesting[t] = has_words[t] & slot_free[t] & (credits != 5'd0);
+      requesting[t] = has_words[t] & slot_free[t] & credit_ok;
+      above[t]      = requesting[t] & pointer_mask[t];
     end
 
-    for (int t = 0; t < NUM_TILES; t++) begin
-      search[t]             = requesting[t] & pointer_mask[t];
-      search[t + NUM_TILES] = requesting[t] & ~pointer_mask[t];
+    // First request at or after the pointer and first overall, each
+    // found by a parallel prefix
+    seen_above = above;
+    seen_any   = requesting;
+    for (int span = 1; span < NUM_TILES; span = span * 2) begin
+      for (int k = NUM_TILES - 1; k >= span; k--) begin
+        seen_above[k] = seen_above[k] | seen_above[k - span];
+        seen_any[k]   = seen_any[k] | seen_any[k - span];
+      end
     end
 
-    // Requests below each position, as a parallel prefix
-    seen = search;
-    for (int span = 1; span < 2 * NUM_TILES; span = span * 2)
-      for (int k = 2 * NUM_TILES - 1; k >= span; k--)
-        seen[k] = seen[k] | seen[k - span];
+    first_above[0] = above[0];
+    first_any[0]   = requesting[0];
+    for (int k = 1; k < NUM_TILES; k++) begin
+      first_above[k] = above[k] & ~seen_above[k-1];
+      first_any[k]   = requesting[k] & ~seen_any[k-1];
+    end
 
-    first[0] = search[0];
-    for (int k = 1; k < 2 * NUM_TILES; k++)
-      first[k] = search[k] & ~seen[k-1];
-
-    for (int t = 0; t < NUM_TILES; t++)
-      winner[t] = first[t] | first[t + NUM_TILES];
+    winner = seen_above[NUM_TILES-1] ? first_above : first_any;
 
     grant      = |winner;
     grant_tile = '0;
@@ -147,12 +153,16 @@ module tvm_drain #(
       pointer_mask <= '0;
       reserved     <= '0;
       credits      <= 5'd16;
+      credit_ok    <= 1'b1;
     end else begin
       if (grant)
         for (int t = 0; t < NUM_TILES; t++)
           pointer_mask[t] <= |(winner & ((NUM_TILES'(1) << t) - NUM_TILES'(1)));
       reserved <= {1'b0, reserved[RESERVE_BITS:2]} | grant_arrival;
       credits  <= credits - {4'd0, grant} + {4'd0, pop_q};
+      // A grant is possible only with credit_ok set, so the count can
+      // reach zero only from one.
+      credit_ok <= pop_q | (credits > 5'd1) | (credit_ok & ~grant);
     end
   end
 
@@ -273,6 +283,9 @@ module tvm_drain #(
   logic [3:0]                    write_ptr;
   logic [3:0]                    read_ptr;
   logic [4:0]                    queue_count;
+  logic [4:0]                    count_kept;
+  logic [4:0]                    count_popped;
+  logic                          queue_nonempty;
   logic                          push;
   logic                          pop;
   logic                          output_load;
@@ -280,7 +293,7 @@ module tvm_drain #(
 
   assign push        = return_valid[LAST_SEGMENT];
   assign output_load = ~rec_valid | rec_ready;
-  assign pop         = output_load & (queue_count != 5'd0);
+  assign pop         = output_load & queue_nonempty;
   assign head_data   = queue_data[read_ptr];
 
   always_ff @(posedge clk) begin
@@ -289,21 +302,28 @@ module tvm_drain #(
         queue_data[e] <= return_data[LAST_SEGMENT];
   end
 
+  // Both next counts are formed ahead of rec_ready, which then only
+  // selects between them.
+  assign count_kept   = queue_count + {4'd0, push};
+  assign count_popped = queue_count + {4'd0, push} - 5'd1;
+
   // rec_ready reaches the load enable and read pointer without a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr   <= '0;
-      read_ptr    <= '0;
-      queue_count <= '0;
-      rec_valid   <= 1'b0;
-      pop_q       <= 1'b0;
+      write_ptr      <= '0;
+      read_ptr       <= '0;
+      queue_count    <= '0;
+      queue_nonempty <= 1'b0;
+      rec_valid      <= 1'b0;
+      pop_q          <= 1'b0;
     end else begin
-      write_ptr   <= write_ptr + {3'd0, push};
-      read_ptr    <= read_ptr + {3'd0, pop};
-      queue_count <= queue_count + {4'd0, push} - {4'd0, pop};
-      pop_q       <= pop;
+      write_ptr      <= write_ptr + {3'd0, push};
+      read_ptr       <= read_ptr + {3'd0, pop};
+      queue_count    <= pop ? count_popped : count_kept;
+      queue_nonempty <= pop ? (count_popped != 5'd0) : (count_kept != 5'd0);
+      pop_q          <= pop;
       if (output_load)
-        rec_valid <= (queue_count != 5'd0);
+        rec_valid <= queue_nonempty;
     end
   end
 

@@ -24,6 +24,7 @@ module tvm_intake #(
   output logic [3:0][1:0]       issue_kind,
   output logic [3:0][131:0]     issue_data,
   output logic [NUM_TILES-1:0]  issue_tiles,
+  output logic [NUM_TILES-1:0]  pending_tiles,
 
   // Events and status
   output logic [2:0]            event_quad,
@@ -37,7 +38,8 @@ module tvm_intake #(
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int NUM_SLOTS   = QUEUE_DEPTH + 4;
+  localparam int SLOT_DEPTH  = 7;
+  localparam int NUM_SLOTS   = 4 * SLOT_DEPTH;
   localparam int SEARCH_BITS = 2 * NUM_TILES;
 
   localparam logic [1:0] KIND_QUAD  = 2'd0;
@@ -66,13 +68,6 @@ module tvm_intake #(
     for (int t = 0; t < NUM_TILES; t++)
       if (onehot[t])
         tile_encode = tile_encode | t[3:0];
-  endfunction
-
-  function automatic logic [4:0] slot_encode(input logic [NUM_SLOTS-1:0] onehot);
-    slot_encode = '0;
-    for (int s = 0; s < NUM_SLOTS; s++)
-      if (onehot[s])
-        slot_encode = slot_encode | s[4:0];
   endfunction
 
   // ============================================================
@@ -374,66 +369,43 @@ module tvm_intake #(
   // Payload slots
   // ============================================================
 
-  // Four slots beyond the queue depth let the beat be written into
-  // slots that were free at the start of the cycle, while the entries
-  // issued in the same cycle still hold theirs.
-  logic [NUM_SLOTS-1:0]          slot_used;
-  logic [NUM_SLOTS-1:0][1:0]     slot_kind;
-  logic [NUM_SLOTS-1:0][131:0]   slot_data;
-  logic [3:0]                    free_scan [NUM_SLOTS];
-  logic [3:0]                    free_before [NUM_SLOTS];
-  logic [3:0][NUM_SLOTS-1:0]     write_select;
-  logic [3:0][4:0]               write_slot;
-  logic [2:0]                    valid_rank [4];
+  // Slot i of a beat is only ever stored in column i (payload slots
+  // 4e+i), so the payload has no write select. Each column frees its
+  // slots one by one as their entries issue.
+  logic [NUM_SLOTS-1:0]                 slot_used;
+  logic [NUM_SLOTS-1:0][1:0]            slot_kind;
+  logic [NUM_SLOTS-1:0][131:0]          slot_data;
+  logic [3:0][SLOT_DEPTH-1:0]           column_write;
+  logic [3:0]                           column_ready;
+  logic [3:0][4:0]                      write_slot;
+  logic                                 slots_ready;
 
   always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++)
-      free_scan[s] = {3'b000, ~slot_used[s]};
-
-    for (int span = 1; span < NUM_SLOTS; span = span * 2)
-      for (int s = NUM_SLOTS - 1; s >= span; s--)
-        free_scan[s] = therm_add(free_scan[s], free_scan[s - span]);
-
-    free_before[0] = 4'b0000;
-    for (int s = 1; s < NUM_SLOTS; s++)
-      free_before[s] = free_scan[s-1];
-
-    // Every valid slot of the beat is written, dropped or not, so the
-    // write enables come straight from registers.
-    valid_rank[0] = '0;
-    for (int i = 1; i < 4; i++)
-      valid_rank[i] = valid_rank[i-1] + {2'b00, resolve_valid[i-1]};
-
     for (int i = 0; i < 4; i++) begin
-      for (int s = 0; s < NUM_SLOTS; s++)
-        write_select[i][s] = resolve_full & resolve_valid[i] & ~slot_used[s]
-                           & therm_equals(free_before[s], int'(valid_rank[i]));
-      write_slot[i] = slot_encode(write_select[i]);
-    end
-  end
-
-  logic [NUM_SLOTS-1:0]          slot_write;
-  logic [NUM_SLOTS-1:0][1:0]     write_kind;
-  logic [NUM_SLOTS-1:0][131:0]   write_data;
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      slot_write[s] = 1'b0;
-      write_kind[s] = '0;
-      write_data[s] = '0;
-      for (int i = 0; i < 4; i++) begin
-        slot_write[s] = slot_write[s] | write_select[i][s];
-        write_kind[s] = write_kind[s] | ({2{write_select[i][s]}} & resolve_kind[i]);
-        write_data[s] = write_data[s] | ({132{write_select[i][s]}} & resolve_data[i]);
+      column_write[i] = '0;
+      write_slot[i]   = '0;
+      column_ready[i] = ~resolve_valid[i];
+      for (int e = SLOT_DEPTH - 1; e >= 0; e--) begin
+        if (!slot_used[4*e+i]) begin
+          column_write[i] = SLOT_DEPTH'(1) << e;
+          write_slot[i]   = 5'(4*e + i);
+          column_ready[i] = 1'b1;
+        end
       end
     end
+
+    slots_ready = &column_ready;
   end
 
+  // Every valid slot of the beat is written, dropped or not, so the
+  // write enables come from registers.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (slot_write[s]) begin
-        slot_kind[s] <= write_kind[s];
-        slot_data[s] <= write_data[s];
+    for (int e = 0; e < SLOT_DEPTH; e++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (resolve_full && resolve_valid[i] && column_write[i][e]) begin
+          slot_kind[4*e+i] <= resolve_kind[i];
+          slot_data[4*e+i] <= resolve_data[i];
+        end
       end
     end
   end
@@ -538,11 +510,11 @@ module tvm_intake #(
 
   always_comb begin
     case (room_need)
-      6'd17:   resolve_go = resolve_full & issue_total[0];
-      6'd18:   resolve_go = resolve_full & issue_total[1];
-      6'd19:   resolve_go = resolve_full & issue_total[2];
-      6'd20:   resolve_go = resolve_full & issue_total[3];
-      default: resolve_go = resolve_full;
+      6'd17:   resolve_go = resolve_full & slots_ready & issue_total[0];
+      6'd18:   resolve_go = resolve_full & slots_ready & issue_total[1];
+      6'd19:   resolve_go = resolve_full & slots_ready & issue_total[2];
+      6'd20:   resolve_go = resolve_full & slots_ready & issue_total[3];
+      default: resolve_go = resolve_full & slots_ready;
     endcase
   end
 
@@ -677,10 +649,9 @@ module tvm_intake #(
   logic [NUM_TILES-1:0][2:0]       tile_added;
 
   always_comb begin
-    slot_taken = '0;
-    for (int i = 0; i < 4; i++)
-      if (survive[i])
-        slot_taken = slot_taken | write_select[i];
+    for (int e = 0; e < SLOT_DEPTH; e++)
+      for (int i = 0; i < 4; i++)
+        slot_taken[4*e+i] = survive[i] & column_write[i][e];
 
     close_issued = '0;
     for (int p = 0; p < QUEUE_DEPTH; p++)
@@ -773,6 +744,10 @@ module tvm_intake #(
       event_reserved  <= count_ones(outcome_reserved);
       event_no_tile   <= count_ones(outcome_no_tile);
     end
+  end
+
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_pending
+    assign pending_tiles[t] = |tile_pending[t];
   end
 
   assign bound_tiles     = table_valid;

@@ -47,12 +47,22 @@ module tvm_top #(
   // ============================================================
 
   logic core_rst_n;
+  logic east_rst_n;
   logic apb_rst_n;
 
   tvm_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (core_rst_n)
+  );
+
+  // The drain at the east end has its own synchronizer on rst_n, because
+  // rec_valid must fall on the third edge and the west one is a die
+  // width away.
+  tvm_reset_sync u_east_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (east_rst_n)
   );
 
   tvm_reset_sync u_apb_reset_sync (
@@ -71,6 +81,7 @@ module tvm_top #(
   logic [3:0][1:0]                  issue_kind;
   logic [3:0][131:0]                issue_data;
   logic [NUM_TILES-1:0]             issue_tiles;
+  logic [NUM_TILES-1:0]             pending_tiles;
 
   // Crossbar to tiles
   logic [NUM_SEGMENTS-1:0]          stage_rst_n;
@@ -125,6 +136,7 @@ module tvm_top #(
     .issue_kind      (issue_kind),
     .issue_data      (issue_data),
     .issue_tiles     (issue_tiles),
+    .pending_tiles   (pending_tiles),
     .event_quad      (event_quad),
     .event_not_open  (event_not_open),
     .event_dup_open  (event_dup_open),
@@ -138,26 +150,27 @@ module tvm_top #(
   tvm_xbar #(
     .NUM_TILES (NUM_TILES)
   ) u_xbar (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .issue_valid (issue_valid),
-    .issue_tile  (issue_tile),
-    .issue_kind  (issue_kind),
-    .issue_data  (issue_data),
-    .issue_tiles (issue_tiles),
-    .stage_rst_n (stage_rst_n),
-    .tile_rst_n  (tile_rst_n),
-    .in_wake     (in_wake),
-    .in_valid    (in_valid),
-    .in_kind     (in_kind),
-    .in_data     (in_data)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .issue_valid   (issue_valid),
+    .issue_tile    (issue_tile),
+    .issue_kind    (issue_kind),
+    .issue_data    (issue_data),
+    .issue_tiles   (issue_tiles),
+    .pending_tiles (pending_tiles),
+    .stage_rst_n   (stage_rst_n),
+    .tile_rst_n    (tile_rst_n),
+    .in_wake       (in_wake),
+    .in_valid      (in_valid),
+    .in_kind       (in_kind),
+    .in_data       (in_data)
   );
 
   tvm_drain #(
     .NUM_TILES (NUM_TILES)
   ) u_drain (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .stage_rst_n     (stage_rst_n),
     .drain_job_valid (drain_job_valid),
     .drain_job_words (drain_job_words),

@@ -15,6 +15,7 @@ module tvm_xbar #(
   input  logic [3:0][1:0]               issue_kind,
   input  logic [3:0][131:0]             issue_data,
   input  logic [NUM_TILES-1:0]          issue_tiles,
+  input  logic [NUM_TILES-1:0]          pending_tiles,
 
   // Reset along the spine
   output logic [NUM_SEGMENTS-1:0]       stage_rst_n,
@@ -85,20 +86,17 @@ module tvm_xbar #(
     // Tile selects
     // ==========================================================
 
+    // The select drives the tile ports without a register, because the
+    // tile's input register is the capture.
     for (genvar t = 4 * s; t < 4 * s + 4 && t < NUM_TILES; t++) begin : g_tile
-      logic [3:0] wake_match;
-      logic [3:0] slot_match;
-      logic [1:0] select_kind;
+      logic [3:0]   slot_match;
+      logic [1:0]   select_kind;
       logic [131:0] select_data;
 
       always_comb begin
         select_kind = '0;
         select_data = '0;
         for (int n = 0; n < 4; n++) begin
-          if (s == 0)
-            wake_match[n] = (n == 0) & issue_tiles[t];
-          else
-            wake_match[n] = feed_valid[s][n] & (feed_tile[s][n] == 4'(t));
           slot_match[n] = bus_valid[s][n] & (bus_tile[s][n] == 4'(t));
           if (slot_match[n]) begin
             select_kind = select_kind | bus_kind[s][n];
@@ -107,29 +105,39 @@ module tvm_xbar #(
         end
       end
 
-      // Wake is loaded beside the bus register from the same feed, so it
-      // leads in_valid by exactly one cycle. The first segment takes the
-      // intake's per-tile issue mask, which is ready before the encoded
-      // tile numbers.
-      always_ff @(posedge clk) begin
-        if (!stage_rst_n[s]) begin
-          in_wake[t]  <= 1'b0;
-          in_valid[t] <= 1'b0;
-        end else begin
-          in_wake[t]  <= |wake_match;
-          in_valid[t] <= |slot_match;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (|slot_match) begin
-          in_kind[t] <= select_kind;
-          in_data[t] <= select_data;
-        end
-      end
+      assign in_valid[t] = |slot_match;
+      assign in_kind[t]  = select_kind;
+      assign in_data[t]  = select_data;
 
       always_ff @(posedge clk) begin
         tile_rst_n[t] <= stage_rst_n[s];
+      end
+
+      // Wake
+      // in_wake must lead in_valid by one cycle, so it comes from the
+      // stage before this segment's bus register. The first segment has
+      // no such stage and takes the intake's per-tile queue flags, which
+      // are high in every cycle that the tile can issue.
+      if (s == 0) begin : g_queued
+        assign in_wake[t] = pending_tiles[t];
+      end else begin : g_wake
+        logic [3:0] wake_match;
+
+        always_comb begin
+          for (int n = 0; n < 4; n++) begin
+            if (s == 1)
+              wake_match[n] = (n == 0) & issue_tiles[t];
+            else
+              wake_match[n] = feed_valid[s-1][n] & (feed_tile[s-1][n] == 4'(t));
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (!stage_rst_n[s-1])
+            in_wake[t] <= 1'b0;
+          else
+            in_wake[t] <= |wake_match;
+        end
       end
     end
 
