@@ -68,7 +68,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tvm_model.py",
-  "macros": [],
+  "macros": ["tvm_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/tvm_top/config.mk",
