@@ -6,17 +6,30 @@
 Runs
 ====
 
-Each run of the tile flow is listed below. WNS, TNS and hold are at
-SS from the placed database (estimate_parasitics -placement, ideal
-clocks, 5% OCV, 30/8 ps uncertainty). Overflow is the placer's
-routing estimate, and area is the standard-cell area after placement.
+Each run of the tile flow is listed below. WNS and TNS are setup at
+SS, and hold is the worst of SS and FF (5% OCV, 30/8 ps uncertainty).
+Placement rows use placement parasitics and ideal clocks, the CTS row
+placement parasitics with the built tree, the GRT row global-route
+parasitics, and the final row the extracted routed tile. Overflow is
+the placer's estimate at placement and global routing's at GRT. DRC
+counts the detailed router's markers, and area is the design area
+that OpenROAD reports.
 
 ==========================  =========  ========  =======  ========  ========  =====  =========
 Run                         Stage      WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Area (um2)
 ==========================  =========  ========  =======  ========  ========  =====  =========
 tvm_tile_place_01 (a)       placement  -5.5      -12.8    7.2       n/a       n/a    3042
 tvm_tile_place_01 (b)       placement  44.6      0.0      7.2       0.064     n/a    3011
+tvm_tile_cts_01 (a)         CTS        37.0      0.0      9.8       n/a       n/a    3248
+tvm_tile_cts_01 (b)         CTS        37.0      0.0      9.6       n/a       n/a    3259
+tvm_tile_route_01 (GRT)     GRT        2.1       0.0      10.0      0         n/a    3261
+tvm_tile_route_01 (final)   GDS        14.1      0.0      6.1       0         0      3261
 ==========================  =========  ========  =======  ========  ========  =====  =========
 
 Run (a) timed scan_en at 1 GHz in the functional mode, and run (b)
-holds it low there, as tvm_tile_place_01.rst describes.
+holds it low there, as tvm_tile_place_01.rst describes. From the CTS
+rows on, the tile has 12 balanced scan chains, which placed at
++68.9 ps WNS. CTS run (a) is the stock tree, with 66 ps of leaf spread
+at SS, and run (b) the tree with its gate branches balanced
+(tvm_tile_cts_01.rst). The routed tile, its GDS and its first full
+sign-off are in tvm_tile_route_01.rst.

@@ -513,6 +513,7 @@ module tvm_tb;
   int     reset_low_edges    = 0;
   int     reset_high_edges   = 0;
   bit     core_reset_seen    = 1'b0;
+  bit     core_reset_acted   = 1'b0;
   bit     hold_pending       = 1'b0;
   logic [63:0] hold_data;
 
@@ -554,6 +555,10 @@ module tvm_tb;
       reset_high_edges = reset_high_edges + 1;
     end
     quiet_required = reset_low_edges >= 4 && (rst_n !== 1'b1 || reset_high_edges <= 2);
+
+    // Outputs mean nothing until the first core reset has reached them
+    if (reset_low_edges >= 4)
+      core_reset_acted = 1'b1;
     if (quiet_required && (quad_ready !== 1'b0 || rec_valid !== 1'b0))
       fail($sformatf("quad_ready %b rec_valid %b in core reset", quad_ready, rec_valid));
     if (rst_n === 1'b1 && reset_high_edges > 2)
@@ -568,7 +573,7 @@ module tvm_tb;
     end
 
     // Record hold while rec_ready is low
-    if (hold_pending && reset_low_edges == 0) begin
+    if (hold_pending && reset_low_edges == 0 && core_reset_acted) begin
       if (rec_valid !== 1'b1)
         fail($sformatf("rec_valid fell before record %016h was taken", hold_data));
       else if (rec_data !== hold_data)
@@ -578,7 +583,7 @@ module tvm_tb;
     hold_data    = rec_data;
 
     // Record transfer
-    if (rec_valid === 1'b1 && rec_ready === 1'b1)
+    if (rec_valid === 1'b1 && rec_ready === 1'b1 && core_reset_acted)
       take_record(rec_data);
 
     // Beats offered but refused

@@ -96,25 +96,19 @@ place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clk_x 0] -fo
 
 # The chains are cut into vertical slices of equal flop count that
 # run north and back, so each slice's scan_in and scan_out sit at
-# the foot of its west and east halves. Spare chains are tied
-# through at the east end.
+# the foot of its west and east halves.
 set flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
 }
-set chains [expr {int(ceil($flop_count / double($::env(SCAN_MAX_FLOPS))))}]
-if {$chains > $::env(SCAN_CHAINS)} {
-  error "floorplan: $flop_count flops need $chains chains, the tile has $::env(SCAN_CHAINS)"
+set chains $::env(SCAN_CHAINS)
+if {$flop_count > $chains * $::env(SCAN_MAX_FLOPS)} {
+  error "floorplan: $flop_count flops do not fit $chains chains of $::env(SCAN_MAX_FLOPS)"
 }
 set slice_width [expr {$core_width / $chains}]
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  if {$chain < $chains} {
-    set in_x  [expr {$margin + ($chain + 0.25) * $slice_width}]
-    set out_x [expr {$margin + ($chain + 0.75) * $slice_width}]
-  } else {
-    set in_x  [expr {$die_width - 4.0 - ($::env(SCAN_CHAINS) - $chain) * 0.768}]
-    set out_x [expr {$in_x + 0.384}]
-  }
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set in_x  [expr {$margin + ($chain + 0.25) * $slice_width}]
+  set out_x [expr {$margin + ($chain + 0.75) * $slice_width}]
   place_pin -pin_name scan_in\[$chain\]  -layer $::env(IO_PLACER_V) -location [list $in_x 0]  -force_to_die_boundary
   place_pin -pin_name scan_out\[$chain\] -layer $::env(IO_PLACER_V) -location [list $out_x 0] -force_to_die_boundary
 }

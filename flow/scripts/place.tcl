@@ -48,18 +48,7 @@ repair_timing -setup -skip_last_gasp
 # --------------------------------------------------------------
 # Detailed placement
 # --------------------------------------------------------------
-# The two bands cover the core, and the legalizer keeps cells of no
-# group out of both, so every new buffer joins the band it sits in.
-set block     [ord::get_db_block]
-set band_edge [[lindex [[$block findRegion bitmap_band] getBoundaries] 0] yMin]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-  if {[lindex [$inst getLocation] 1] >= $band_edge} {
-    [$block findGroup bitmap_cells] addInst $inst
-  } else {
-    [$block findGroup datapath_cells] addInst $inst
-  }
-}
+source flow/scripts/join_bands.tcl
 
 detailed_placement
 optimize_mirroring

@@ -14,9 +14,9 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst $x $y]
 }
 set flop_count [llength $flops]
-set chains [expr {int(ceil($flop_count / double($::env(SCAN_MAX_FLOPS))))}]
-if {$chains > $::env(SCAN_CHAINS)} {
-  error "scan_stitch: $flop_count flops need $chains chains, the tile has $::env(SCAN_CHAINS)"
+set chains     $::env(SCAN_CHAINS)
+if {$flop_count > $chains * $::env(SCAN_MAX_FLOPS)} {
+  error "scan_stitch: $flop_count flops do not fit $chains chains of $::env(SCAN_MAX_FLOPS)"
 }
 
 # Each slice runs north along its west half and back south along
@@ -40,23 +40,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # reads the same cells, so this needs no lockup or inverter.
 set report  [open $::env(TILE_BUILD)/3_scan_chains.txt w]
 set dropped {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+for {set chain 0} {$chain < $chains} {incr chain} {
   set in_net   [[$block findBTerm scan_in\[$chain\]] getNet]
   set out_port [$block findBTerm scan_out\[$chain\]]
   lappend dropped [$out_port getNet]
   $out_port disconnect
-
-  if {$chain >= $chains} {
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_feed_$chain]
-    set out_net [odb::dbNet_create $block scan_feed_$chain]
-    [$feed findITerm A] connect $in_net
-    [$feed findITerm Y] connect $out_net
-    $out_port connect $out_net
-    $feed setLocation [[$out_port getBBox] xMin] [[$block getCoreArea] yMin]
-    $feed setPlacementStatus PLACED
-    puts $report "chain $chain flops 0"
-    continue
-  }
 
   set previous $in_net
   foreach entry [lindex $orders $chain] {

@@ -1,10 +1,21 @@
 # ==============================================================
-# tile_libs.tcl: slow-corner timing view of the tile stages
+# tile_libs.tcl: timing corners of the tile stages
 # ==============================================================
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-foreach vt {L R SL} {
-  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}VT_SS_nldm_*.lib*]] {
-    read_liberty $lib
+# A stage sets tile_corners before sourcing this file. The first
+# corner is the slow one, the placement stages read it alone.
+if {![info exists tile_corners]} {
+  set tile_corners SS
+}
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners {*}$tile_corners
+foreach corner $tile_corners {
+  foreach vt {L R SL} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $platform_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
 }

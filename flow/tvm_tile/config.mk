@@ -66,3 +66,50 @@ export PLACE_DENSITY       = 0.62
 # --------------------------------------------------------------
 export SCAN_CHAINS         = 12
 export SCAN_MAX_FLOPS      = 350
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+# The platform's clock wire estimate is 51 ohm/um, M5 has 19, so
+# the tree is estimated on M5, where it is routed.
+export CTS_CLOCK_LAYER     = M5
+export CTS_ROOT_BUFFER     = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE    = 20
+export CTS_CLUSTER_DIAMETER = 20
+
+# Branches behind the clock gates are evened out after the tree by
+# delay buffers on the gates' clock inputs.
+export CLOCK_DELAY_BUFFER  = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS = 10
+export CLOCK_BALANCE_PASSES = 8
+
+# Insertion delay from the clk pin to the flops at SS, which the
+# top balances its own registers to (routed tile: 292.7 ps at SS,
+# 215.4 at TT, 172.2 at FF), and the spread allowed to the tile's
+# leaves within the 100 ps core skew budget.
+export CLOCK_INSERTION_PS  = 293
+export CLOCK_INSERTION_TOLERANCE_PS = 10
+export CLOCK_SPREAD_PS     = 30
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+# Flat timing of the top reads hold inside a tile 4 to 6 ps worse
+# than the tile alone, so the tile keeps 10 ps of hold margin.
+export SETUP_MARGIN_PS     = 0
+export HOLD_MARGIN_PS      = 10
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SLACK_FLOOR_PS   = -25
+export DETAILED_ROUTE_END_ITER = 40
+
+# --------------------------------------------------------------
+# Fill and views
+# --------------------------------------------------------------
+export FILL_CELLS          = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export VIEW_CORNERS        = SS TT FF
