@@ -33,3 +33,21 @@ rows on, the tile has 12 balanced scan chains, which placed at
 at SS, and run (b) the tree with its gate branches balanced
 (tvm_tile_cts_01.rst). The routed tile, its GDS and its first full
 sign-off are in tvm_tile_route_01.rst.
+
+The runs of the top are listed below, with the tile as a black box
+whose views came from its placed database, so their timing is an
+estimate. WNS, TNS and hold are at SS with placement parasitics and
+ideal clocks, and overflow is global routing's.
+
+==========================  =========  ========  ===========  ========  ========  =====  =========
+Run                         Stage      WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC    Area (um2)
+==========================  =========  ========  ===========  ========  ========  =====  =========
+tvm_top_place_01 (a)        placement  -354.1    -958,530     -76.4     n/a       n/a    9695
+tvm_top_place_01 (b)        placement  -349.4    -886,375     -76.5     0         n/a    9693
+tvm_top_place_01 (c)        placement  -391.3    -1,052,662   -113.9    0         n/a    9665
+tvm_top_place_01 (d)        placement  -210.7    -269,979     -123.0    n/a       n/a    10745
+==========================  =========  ========  ===========  ========  ========  =====  =========
+
+Runs (a) to (c) are on the first intake, and run (d) on an
+intermediate one with the lookup split in two. The RTL changes that
+followed are recorded in tvm_top_place_01.rst and sizing_01.rst.
