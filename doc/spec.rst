@@ -319,7 +319,9 @@ margin. The nearest tiles (pair 0) set on edge 12.
 The tile outline is a 2:1 rectangle, long edge horizontal, sized from the
 synthesized cell area at 54% utilization. At the planned 24,000 cells, or
 about 2,800 um2 of cell area, the core area is 2,800 / 0.54 = 5,185 um2,
-which gives 102 x 51 um. The measured size is given in section 8. Signals
+which gives 102 x 51 um. The synthesized tile has 2,874 um2 of cells, so
+the outline is 110.16 x 55.08 um, with a core of 107.0 x 52.9 um at 53.5%.
+Signals
 route on M2 to M6, power uses the M1 and M2 rails with M5 and M6 straps,
 and every pin lies on the south edge.
 
@@ -343,10 +345,11 @@ carries the four-slot bus (4 x 139 bits), the return bus (61 bits), the
 grant bus, the drain jobs and the reset pipeline, about 700 signals. M4
 offers 20.8 tracks per um and M6 15.6. With half the tracks given to these
 long wires, after power straps and local wiring, 700 signals need
-700 / (0.5 x 36.4) = 38 um, and the stations, select registers and wake
-registers take the rest of a 60 um spine. The die at 16 tiles is then
-about 8 x 102 + 7 x 6 = 858 um of tiles plus the intake at the west end and
-the arbiter at the east end, about 880 x 165 um.
+700 / (0.5 x 36.4) = 38 um, and the stations, tile selects and wake
+registers take the rest of a 60 um spine. With the measured tile of
+110.16 x 55.08 um, the die at 16 tiles is 8 x 110.16 + 7 x 6.05 plus the
+core margins, 925.99 x 172.53 um. The tile rows run flush to the core, and
+the intake and the drain arbiter use the spine's own west and east ends.
 
 Signals route on M2 to M7, with M7 over the tiles. M8 and M9 carry a power
 mesh over the whole die, joined by stacked vias to the tiles' M6 straps and
@@ -363,7 +366,10 @@ spine registers. pclk stays at the east end.
 
 The tile flow fixes its insertion delay, from the clk pin to the flops, as
 a target before the top is built, and the top balances its own registers to
-the tile pins' arrival plus that target. The 100 ps core skew budget across
+the tile pins' arrival plus that target. The target is 293 ps at SS, with
+a tolerance of 10 ps, measured on the routed tile with each register taken
+midway between its early and late arrival (215 ps at TT and 172 ps at FF).
+The 100 ps core skew budget across
 tile and top port registers is shared out as below.
 
 ==========================================  ======
@@ -382,8 +388,8 @@ Total                                       100 ps
 Idle means no open window, with both clocks running at the pins. A tile's
 root gate closes when the tile has no bound window, nothing in its
 pipeline, no drain work and no output valid set, and never while its reset
-is asserted. The stations, the select registers and the intake registers
-are gated by their valids. Idle power is then the top's trunk, the gates,
+is asserted. The stations and the intake registers are gated by their
+valids. Idle power is then the top's trunk, the gates,
 the register block and leakage, and the limit is 15% of the sustained
 workload's power.
 
@@ -413,13 +419,45 @@ Work records  550 ps       550 ps      rec_ready drives the output register
 APB           4 ns         4 ns        pclk
 ============  ===========  ==========  =========================================
 
-The tile's budgets are derived from the top's structure. Every tile input
-comes from a top register within about 50 um of the tile's south edge, and
-every tile output goes to a station or arbiter register up to about 250 um
-away. The tile's port budgets are given in its constraints with this
-derivation.
+The tile's budgets are derived from the top's structure, as below.
+
+=======  ======  ===========================================================
+Port     Budget  Derivation
+=======  ======  ===========================================================
+Inputs   200 ps  Top register clock-to-output at SS (55 ps), one BUFx4 and
+                 50 um of wire (30 ps), and up to 60 ps of misalignment
+                 between top and tile port registers, 150 ps in all
+Outputs  500 ps  Two repeaters and 250 um of wire (100 ps), the merge onto
+                 the return bus (60 ps), the top register's setup (30 ps)
+                 and the same 60 ps, 250 ps in all, so the tile keeps 470 ps
+=======  ======  ===========================================================
+
+The input budget was derived when each tile input came from a select
+register beside the tile. The slot inputs now come from the station's bus
+register through the tile's 4:1 select and up to about 120 um of wire, so
+their path in the top is longer (about 55 ps clock-to-output, 40 ps of
+select and 80 ps of wire, plus the 60 ps of misalignment). The input
+budget must be raised to about 300 ps and the tile timed again, which is
+open. The minimum delays are 0, which assumes that the port registers of
+the two levels line up within the FF clock-to-output (about 15 ps).
 
 8 Measured sizes
 ================
 
-The sizes below are measured at the first synthesis and set NUM_TILES.
+The sizes below are measured on the project's ORFS synthesis, the top with
+the tile as a black box.
+
+==========================  ======  ======  ===========
+Netlist                     Cells   Flops   Logic cells
+==========================  ======  ======  ===========
+tvm_tile                    23,365  2,838   n/a
+tvm_top, first intake       56,952  10,382  50,256
+tvm_top, current            53,910  10,829  48,673
+==========================  ======  ======  ===========
+
+NUM_TILES is the even count from 12 to 16 that brings NUM_TILES times the
+tile plus the top nearest 400,000 cells. With the current top, 16 tiles
+give 427,750 and 14 give 381,020, so 14 comes nearest. The RTL, the cases,
+the bench and the flow are still built at 16, and the change to 14 is
+open. The top's logic cells lie just over the 48,000 that its locked
+planned size allows.

@@ -40,3 +40,10 @@ taken again on the restructured top, and NUM_TILES stays at 16 until then.
 With a top of about 35,000 cells, 16 tiles give about 409,000 and 14 about
 362,000, so 16 would come nearest.
 The tile's buffers were not counted separately.
+
+On the restructured top (53,910 cells, 48,673 without buffers and ties)
+16 tiles give 427,750 cells and 14 give 381,020, so 14 tiles come nearest
+400,000 by the specification's rule. The design, the cases and the bench
+are still at 16. Moving to 14 changes the RTL default, the scan port
+count (208), the generated cases, the bench's tile rotation and the top's
+rows, and is the next work on the sizing.

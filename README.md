@@ -9,8 +9,10 @@ GPU. It takes visible 2x2 pixel quads, four per cycle, finds the mip level
 and the 8x8-texel blocks that each quad's bilinear footprints touch, marks
 them in a double-buffered occupancy bitmap per open texture window, and
 drains closed windows as 64-bit shading-work records. It is built on ASAP7
-at 1.0 GHz as NUM_TILES = 16 copies of one hardened tile (`tvm_tile`) on
-the spine of a top level (`tvm_top`).
+at 1.0 GHz as NUM_TILES copies of one hardened tile (`tvm_tile`) on the
+spine of a top level (`tvm_top`). NUM_TILES is 16 today. By the sizing
+rule 14 comes nearest 400,000 cells on the current counts, and that change
+is open (`runs/sizing_01.rst`).
 
 ![Routed tvm_tile](runs/tvm_tile_route.png)
 
