@@ -168,7 +168,9 @@ entries of one tile always leave in stream order. A close is held in the
 queue while the previous window of its tile is still draining, and every
 later entry of that tile waits behind it. Entries of other tiles pass it.
 A beat is looked up when the queue's occupancy, less the entries issued
-in the same cycle, plus the beat's valid slots is at most 16. Otherwise it waits in the skid buffer, and quad_ready
+in the same cycle, plus the beat's valid slots is at most 16, and when the
+payload store has room in the column of each of its valid slots (seven
+entries per slot position). Otherwise it waits in the skid buffer, and quad_ready
 falls when the skid buffer is full.
 
 A tile takes one slot per cycle. The stream is therefore taken at four
