@@ -51,3 +51,7 @@ tvm_top_place_01 (d)        placement  -210.7    -269,979     -123.0    n/a     
 Runs (a) to (c) are on the first intake, and run (d) on an
 intermediate one with the lookup split in two. The RTL changes that
 followed are recorded in tvm_top_place_01.rst and sizing_01.rst.
+
+The top's placement on the restructured RTL is tvm_top_place_02.rst:
+WNS -169.0 ps, TNS -229,062 ps at SS, with global routing stopped before
+it gave an overflow figure.
