@@ -566,6 +566,20 @@ def case_lod(case):
         probe.lod(247, 4, 15, direction="y", both=True, negative=negative)
     probe.probe(15, 15, lambda obj: [case.quad(obj, [(0, 0), (0xFFFF, 0xFFFF), (0xFFFF, 0), (0, 0xFFFF)])], 4)
 
+    # each magnitude bit of each difference with its lower neighbour, at a
+    # texture size that keeps the level off the clamps
+    base = 0x100
+    for axis in range(4):
+        for bit in range(1, 16):
+            # all ones up to the bit put the length just below a power
+            # of two, so any lost partial product moves the level
+            for difference in ((1 << bit) | (1 << (bit - 1)) | 1, (2 << bit) - 1):
+                size = max(0, min(15, 18 - bit))
+                pixels = [(base, base)] * 4
+                moved = (base + difference, base) if axis % 2 == 0 else (base, base + difference)
+                pixels[1 if axis < 2 else 2] = moved
+                probe.probe(size, size, lambda obj, pixels=pixels: [case.quad(obj, pixels)])
+
     # thresholds: bias 8 - j puts threshold j on a level edge
     for step in range(1, 8):
         case.bias(8 - step)

@@ -33,7 +33,7 @@ The targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, tile, SS setup | 1.0 GHz | WNS +14.1 ps, TNS 0 (routed, extracted) | tvm_tile_route_01 |
 | Core clock, tile, hold SS / FF | 0 ps | +25.1 / +6.1 ps | tvm_tile_route_01 |
-| Core clock, top, SS setup | 1.0 GHz | -210.7 ps placed (intermediate RTL); +29.9 ps before placement on the current RTL | tvm_top_place_01 (d) |
+| Core clock, top, SS setup | 1.0 GHz | WNS -169.0 ps, TNS -229 ns (placed, ideal clocks) | tvm_top_place_02 |
 | Sustained input rate | 4.0 quads/cycle | 4.000 (random window order 4.000) | bench `workload` |
 | Latency, acceptance to set | 16 cycles | 15 (farthest tile), 12 (nearest) | `make check-latency` |
 | Tile outline | 2:1 at 54% | 2.000, 53.5% at floorplan | `make check-outline` |
