@@ -52,11 +52,14 @@ testbench with every review case, the tile flow to GDS and its views, the
 top flow through placement, and the project's own checks.
 
 Open, with their figures in `signoff/pending`: the tile's electrical
-check (17 pins over the FF slew limit), its gate-level simulation, its
-mutant score (23 of 30) and its record row, the tile's leaf spread, the
-top's size, the top's timing after placement on the current RTL, and
-everything of the top from clock tree onwards (routing, IR, power, idle
-ratio, flat timing, skew). RTL is not frozen.
+check (17 pins over the FF slew limit), its mutant score (23 of 30) and
+its record row, the tile's leaf spread, the top's mutant score (25 of 30
+against 26), the top's size, NUM_TILES (14 by the sizing rule), the top's
+setup after placement (WNS -169 ps, on the intake's append path), the
+tile's input budget, which the removed select registers leave too tight,
+and everything of the top from clock tree onwards (routing, IR, power,
+idle ratio, flat timing, skew). The tile's gate-level simulation passes
+22 of 22 runs. RTL is not frozen.
 
 ## Layout of the repository
 
