@@ -258,6 +258,31 @@ pipeline, and the bank swap takes place on the edge on which the close
 would set, so every earlier quad has landed and no later one lands in the
 closed bank.
 
+3.3.1 Squarers
+^^^^^^^^^^^^^^
+
+The LOD unit squares four 16-bit magnitudes. Each squarer is folded: a
+symmetric pair of partial products is entered once at double weight, which
+leaves 136 partial-product bits in place of 256. The rows are added most
+significant first in two carry-save arrays of eight rows, merged by a 4:2
+step in the first squarer stage, and the carry-propagate add is the second
+stage. The depth, the partial products and eight full-adder levels, fits
+one cycle, so a tree's speed is not needed.
+
+The operands are small differences of neighbouring UVs, so their high bits
+are mostly quiet. The paper on array multiplier architectures for reduced
+switching activity (its stored copy carries no title line) shows in its
+section III that rows of an array stop switching when their multiplier bits
+are zero, but sums already formed keep propagating through later zero rows,
+and in section III.B.1 that most-significant-first arrays mirror the
+least-significant-first ones. Putting the high rows first therefore leaves
+them on constant zeros. Its sections III.B.2 and V report arrays up to 40%
+below a 4:2 compressor tree under such operand statistics. The
+approximate compressors of "Low Power VLSI Implementation of a Hybrid
+Multiplier Using Modified Compressor Structures" (section 3) were not used,
+because the level must be exact, and its section 2 rates the Wallace tree
+as fast but irregular to lay out.
+
 3.4 Drain
 ---------
 
