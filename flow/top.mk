@@ -55,11 +55,12 @@ $(eval $(call top_stamp_rule,synth,,$(TOP_RTL) $(TOP_DIR)/synth.tcl $(TOP_SDC),D
 $(eval $(call top_stamp_rule,floorplan,$(TOP_STAMPS)/synth.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(TOP_SDC),Floorplan|Scan))
 $(eval $(call top_stamp_rule,place,$(TOP_STAMPS)/floorplan.hash,$(addprefix $(TOP_DIR)/,place.tcl scan_stitch.tcl) $(TOP_SDC),Placement|Scan))
 $(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,cts.tcl corners.tcl) $(TOP_SDC) $(addprefix $(TOP_VIEWS)/tvm_tile_,SS.lib FF.lib clock_SS.txt),Clock tree|Timing repair))
-$(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,route.tcl corners.tcl) $(TOP_SDC),Routing|Timing repair))
+$(eval $(call top_stamp_rule,grt,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,grt.tcl corners.tcl) $(TOP_SDC),Routing|Timing repair))
+$(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP_DIR)/,route.tcl corners.tcl),Detailed routing))
 $(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
-.PHONY: top-synth top-views top-floorplan top-place top-cts top-route top-final top-bumps ci-top-early
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-final top-bumps ci-top-early
 
 # ==============================================================
 # Synthesis
@@ -129,9 +130,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash | $(TOP_RESULTS)/3_place.odb
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/cts.tcl RUN_LOG_NAME_STEM=4_cts
 	test -s $@
 
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash | $(TOP_RESULTS)/4_cts.odb
+	rm -f $@
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $@
+
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/route.tcl RUN_LOG_NAME_STEM=5_route
 	test -s $@

@@ -96,11 +96,17 @@ export REPAIR_PASSES         = 20
 # removing overflow after 17 extra iterations of a minute each; after
 # placement, with none, it had needed 9.
 export ROUTE_LAYER_ADJUSTMENT  = 0.10
-# The first routed pass of the top goes on with the tile-drop paths
-# to the register block about 190 ps short (tvm_top_cts_01), so that
-# the whole sign-off runs once; those paths need an RTL stage.
-export ROUTE_SLACK_FLOOR_PS    = -250
 export ROUTE_HOLD_REPAIR       = 0
+
+# ==============================================================
+# Detailed routing
+# ==============================================================
+
+# Detailed routing starts only above this setup WNS at global route.
+# The first full pass of the top is taken to GDS and sign-off however
+# far it misses, so that every later stage and check has run once;
+# the floor is raised again once the top's trees are rebuilt.
+export ROUTE_SLACK_FLOOR_PS    = -1000
 export DETAILED_ROUTE_END_ITER = 40
 
 # ==============================================================

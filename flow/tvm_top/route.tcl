@@ -1,5 +1,5 @@
 # ==============================================================
-# route.tcl: global and detailed routing of the top
+# route.tcl: detailed routing of the top
 # ==============================================================
 
 set_thread_count $::env(NUM_CORES)
@@ -9,62 +9,17 @@ set script_dir [file dirname [info script]]
 
 source $::env(PLATFORM_TCL)
 source $script_dir/corners.tcl
-read_db $results/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
-
+read_db $results/5_1_grt.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 
-# ==============================================================
-# Global route
-# ==============================================================
-
-global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
-
-# ==============================================================
-# Repair on global-route parasitics
-# ==============================================================
-
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
-# Hold was repaired after the tree. Its repair here, on 3,803
-# endpoints, made no progress in 13 minutes, so it runs only when
-# asked for.
-if {$::env(ROUTE_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_passes $::env(REPAIR_PASSES)
+# Detailed routing starts only from a database close to closure, as
+# the global route stage measured it. The guides are in the database.
+set grt_summary [open $reports/5_route_grt_summary.txt]
+if {![regexp -line {^setup_wns_SS_ps\s+(-?[0-9.]+)} [read $grt_summary] -> setup_wns]} {
+    error "route: no SS setup WNS in 5_route_grt_summary.txt"
 }
-
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_route_grt_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_route_grt_hold.rpt
-
-set setup_wns [worst_slack -max]
-set summary [open $reports/5_route_grt_summary.txt w]
-foreach corner {SS FF} {
-    puts $summary [format "setup_wns_%s_ps    %.1f" $corner [worst_slack -max -scene $corner]]
-    puts $summary [format "setup_tns_%s_ps    %.1f" $corner [total_negative_slack -max -scene $corner]]
-    puts $summary [format "hold_wns_%s_ps     %.1f" $corner [worst_slack -min -scene $corner]]
-    puts $summary [format "hold_tns_%s_ps     %.1f" $corner [total_negative_slack -min -scene $corner]]
-}
-close $summary
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
-write_db $results/5_1_grt.odb
-
-# Detailed routing starts only from a database close to closure
+close $grt_summary
 if {$setup_wns < $::env(ROUTE_SLACK_FLOOR_PS)} {
     error "route: setup WNS [format %.1f $setup_wns] ps at global route is below $::env(ROUTE_SLACK_FLOOR_PS) ps"
 }
