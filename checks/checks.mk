@@ -31,9 +31,11 @@ CHECK_TOP_NETLIST  ?= $(or $(wildcard $(CHECK_TOP_DIR)/6_final.v),$(CHECK_TOP_DB
 # --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
-.PHONY: checks check-latency check-xstate check-slvt check-outline check-scan-shift check-clock-spread
+.PHONY: checks check-latency check-xstate check-slvt check-outline check-scan-shift check-scan-shift-top \
+        check-clock-spread
 
-checks: check-latency check-xstate check-slvt check-outline check-scan-shift check-clock-spread
+checks: check-latency check-xstate check-slvt check-outline check-scan-shift check-scan-shift-top \
+        check-clock-spread
 
 check-latency:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) checks/check_latency.py --build $(CHECK_BUILD)/latency \
@@ -58,6 +60,15 @@ check-outline:
 check-scan-shift:
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) checks/check_scan_shift.py --build $(CHECK_BUILD)/scan_shift \
 	  --netlist $(CHECK_TILE_NETLIST) --threads $(CHECK_THREADS)
+
+# Verilator took about 11 minutes to build the top's bench of about
+# 430,000 cells, so the build is given 2 hours and the run, about
+# 51,000 shift cycles, half an hour.
+CHECK_SCAN_TOP_THREADS ?= 4
+check-scan-shift-top:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) checks/check_scan_shift.py --build $(CHECK_BUILD)/scan_shift_top \
+	  --top tvm_top --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --threads $(CHECK_SCAN_TOP_THREADS) --build-timeout 7200 --run-timeout 1800
 
 # --------------------------------------------------------------
 # Flat timing, core skew and idle power
