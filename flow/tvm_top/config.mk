@@ -69,11 +69,11 @@ export CTS_CLUSTER_SIZE      = 20
 export CTS_CLUSTER_DIAMETER  = 20
 export CTS_BUFFERS_TAP       = BUFx8_ASAP7_75t_L
 
-# Delay buffers at the root of the tiles' tree, one per pass, bring
-# the tiles' registers to the mean of the top's.
+# Delay chains of this buffer balance the clock gates' branches, the
+# tile trunk's taps and the two trees' roots (clock_balance.tcl),
+# one buffer for each step of skew.
 export CLOCK_DELAY_BUFFER    = BUFx12f_ASAP7_75t_L
 export CLOCK_BALANCE_STEP_PS = 17
-export CLOCK_BALANCE_PASSES  = 40
 
 # ==============================================================
 # Timing repair
@@ -96,7 +96,12 @@ export REPAIR_PASSES         = 20
 # removing overflow after 17 extra iterations of a minute each; after
 # placement, with none, it had needed 9.
 export ROUTE_LAYER_ADJUSTMENT  = 0.10
-export ROUTE_HOLD_REPAIR       = 0
+
+# ==============================================================
+# Repair at global route
+# ==============================================================
+
+export ROUTE_HOLD_REPAIR       = 1
 
 # ==============================================================
 # Detailed routing

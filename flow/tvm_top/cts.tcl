@@ -52,94 +52,11 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ==============================================================
-# Gate branch balancing
+# Root of the register trees
 # ==============================================================
-# The tree builder clocks some clock gates 250 ps ahead of others, so
-# both their registers and their enable checks see that skew. Each
-# gate whose registers are early on the mean of the ungated registers
-# gets delay buffers on its clock input, all in one pass.
-
-proc late_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
-}
-
-proc gated_registers {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-            lappend pins $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set out [$inst findITerm Y]
-            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend pins {*}[gated_registers [$out getNet]]
-            }
-        }
-    }
-    return $pins
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-
-set branches [dict create]
-set gated    [dict create]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [get_pins [$inst getName]/CLK]
-    if {[get_full_name [get_property $clock_pin clocks]] ne "clk"} continue
-    set registers [gated_registers [[$inst findITerm GCLK] getNet]]
-    if {![llength $registers]} continue
-    dict set branches $inst $registers
-    foreach register $registers {
-        dict set gated $register 1
-    }
-}
-
-set free {}
-foreach pin [all_registers -clock clk -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] getName] ne $::env(TOP_TILE_MASTER) && ![dict exists $gated $inst]} {
-        lappend free [late_arrival $pin]
-    }
-}
-set target [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
-
-set branch_delays 0
-dict for {gate registers} $branches {
-    set sum 0.0
-    foreach register $registers {
-        set sum [expr {$sum + [late_arrival [get_pins [$register getName]/CLK]]}]
-    }
-    set count [expr {int(round(($target - $sum / [llength $registers]) / double($::env(CLOCK_BALANCE_STEP_PS))))}]
-    set location [$gate getLocation]
-    for {set k 0} {$k < $count} {incr k} {
-        insert_buffer \
-            -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-            -load_pins   [get_pins [$gate getName]/CLK] \
-            -location    [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-            -buffer_name gate_delay_$branch_delays \
-            -net_name    gate_delay_net_$branch_delays
-        incr branch_delays
-    }
-}
-puts [format "cts: %d gate branches against %d ungated registers at %.1f ps, %d delay buffers" \
-    [dict size $branches] [llength $free] $target $branch_delays]
-
-# ==============================================================
-# Tile tree
-# ==============================================================
-# The tiles' pins get a trunk of their own along the spine's centre
-# line: a chain of buffers from a root beside the clk pin, one at
-# each tile column, and a tap buffer at each column that drives the
-# column's two pins. Taps nearer the root get delay buffers until
-# every tap is within a buffer delay of the last. The tree builder
-# is not used here, since a second run in one session stopped with
-# CTS-0065.
+# The tree builder's roots hang on one buffer beside the clk pin, so
+# that the pin drives two buffers and the delay chains that balance
+# the two trees stand at the pin (clock_balance.tcl).
 
 set db       [ord::get_db]
 set clk_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -159,6 +76,40 @@ proc clock_net {name} {
     $net setSigType CLOCK
     return $net
 }
+
+set regs_net   [clock_net clock_regs_root_net]
+set tree_roots [$clk_net getITerms]
+clock_buffer clock_regs_root $::env(CTS_ROOT_BUFFER) [expr {[$clk_box xMax] + 2 * $dbu}] [expr {$spine_y + 2 * $dbu}] $clk_net $regs_net
+foreach iterm $tree_roots {
+    $iterm disconnect
+    $iterm connect $regs_net
+}
+puts "cts: [llength $tree_roots] tree roots behind clock_regs_root"
+
+# ==============================================================
+# Gate branch balancing
+# ==============================================================
+# The tree builder clocks some clock gates 250 ps ahead of others, so
+# both their registers and their enable checks see that skew. Each
+# gate's registers are brought to the mean of the ungated registers
+# by a delay chain on the gate's clock input.
+
+source $script_dir/clock_balance.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+clock_balance::balance_gates
+
+# ==============================================================
+# Tile tree
+# ==============================================================
+# The tiles' pins get a trunk of their own along the spine's centre
+# line: a chain of buffers from a root beside the clk pin, one at
+# each tile column, and a tap buffer at each column that drives the
+# column's two pins. Taps nearer the root get delay chains until
+# every tap is within a buffer delay of the last. The tree builder
+# is not used here, since a second run in one session stopped with
+# CTS-0065.
 
 # Columns from west to east, each with its two pins
 set columns [dict create]
@@ -198,114 +149,26 @@ puts "cts: tile trunk with [llength $taps] taps"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-detailed_placement
 set_propagated_clock [all_clocks]
-
-proc tap_arrival {tap} {
-    set vertex [lindex [[get_pins [$tap getName]/Y] vertices] 0]
-    return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
-}
-
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
-set last [tap_arrival [lindex $taps end]]
-set tap_delays 0
-foreach tap [lrange $taps 0 end-1] {
-    set count [expr {int(round(($last - [tap_arrival $tap]) / double($::env(CLOCK_BALANCE_STEP_PS))))}]
-    set location [$tap getLocation]
-    for {set k 0} {$k < $count} {incr k} {
-        insert_buffer \
-            -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-            -load_pins   [get_pins [$tap getName]/A] \
-            -location    [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-            -buffer_name tile_tap_delay_$tap_delays \
-            -net_name    tile_tap_delay_net_$tap_delays
-        incr tap_delays
-    }
-}
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-puts [format "cts: %d tap delay buffers, taps from %.1f to %.1f ps" $tap_delays \
-    [tcl::mathfunc::min {*}[lmap tap $taps {tap_arrival $tap}]] [tcl::mathfunc::max {*}[lmap tap $taps {tap_arrival $tap}]]]
+clock_balance::balance_taps
 
 # ==============================================================
 # Balance of top registers against tile registers
 # ==============================================================
 # Tile registers are clocked at the arrival on the tile's clk pin
-# plus the tile's own mean insertion delay. The tile tree is held
-# to the top's registers by delay buffers at its root.
+# plus the tile's own mean insertion delay. The earlier of the two
+# trees gets a delay chain at its root.
 
-# Mean insertion delay of the tile at SS, as its views measured it
-set clock_report [open [file dirname $::env(TOP_TILE_LIB)]/tvm_tile_clock_SS.txt]
-if {![regexp -line {^insertion_mean_ps\s+([0-9.]+)} [read $clock_report] -> tile_insertion]} {
-    error "cts: no insertion_mean_ps in the tile's SS clock report"
-}
-close $clock_report
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Late arrival at SS: the fast corner's would mix in otherwise
-proc pin_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set late   [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    return [sta::time_sta_ui [$late arrival]]
-}
-
-proc clock_arrivals {} {
-    estimate_parasitics -placement
-    report_worst_slack -max -digits 1
-    set top  {}
-    set tile {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {[get_property [$pin instance] ref_name] ne $::env(TOP_TILE_MASTER)} {
-            lappend top [pin_arrival $pin]
-        }
-    }
-    foreach inst [get_cells -filter "ref_name == $::env(TOP_TILE_MASTER)" *] {
-        lappend tile [expr {[pin_arrival [get_pins [get_full_name $inst]/clk]] + $::tile_insertion}]
-    }
-    return [list [mean $top] [mean $tile] [llength $top] [llength $tile] \
-        [tcl::mathop::- [tcl::mathfunc::max {*}$top] [tcl::mathfunc::min {*}$top]] \
-        [tcl::mathop::- [tcl::mathfunc::max {*}$tile] [tcl::mathfunc::min {*}$tile]]]
-}
-
-lassign [clock_arrivals] top_mean tile_mean top_count tile_count top_spread tile_spread
-puts [format "cts: %d top registers at %.1f ps (spread %.1f), %d tiles' registers at %.1f ps (spread %.1f)" \
-    $top_count $top_mean $top_spread $tile_count $tile_mean $tile_spread]
-
-# A positive offset delays the tiles' root. A negative one delays
-# every other load of the clk pin's net, which are the roots of the
-# tree builder's register and clock-gate trees.
-set offset [expr {$top_mean - $tile_mean}]
-set count  [expr {int(round(abs($offset) / double($::env(CLOCK_BALANCE_STEP_PS))))}]
-if {$offset > 0} {
-    set delayed [list [get_pins tile_clock_root/A]]
-} else {
-    set delayed {}
-    foreach iterm [$clk_net getITerms] {
-        if {[[$iterm getInst] getName] ne "tile_clock_root"} {
-            lappend delayed [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-}
-if {![llength $delayed]} {
-    error "cts: no clock pin to delay"
-}
-set location [[[sta::sta_to_db_pin [lindex $delayed 0]] getInst] getLocation]
-for {set k 0} {$k < $count} {incr k} {
-    insert_buffer \
-        -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-        -load_pins   $delayed \
-        -location    [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-        -buffer_name clock_balance_delay_$k \
-        -net_name    clock_balance_delay_net_$k
-}
-lassign [clock_arrivals] top_mean tile_mean
-puts [format "cts: %d delay buffers ahead of %d clock pins, top registers at %.1f ps, tiles' registers at %.1f ps" \
-    $count [llength $delayed] $top_mean $tile_mean]
+set tile_insertion [clock_balance::tile_insertion]
+estimate_parasitics -placement
+clock_balance::balance_roots $tile_insertion
+global_connect
 detailed_placement
+estimate_parasitics -placement
+lassign [clock_balance::means $tile_insertion] top_mean tile_mean
+puts [format "cts: balanced, top registers at %.1f ps, tiles' registers at %.1f ps" $top_mean $tile_mean]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -331,7 +194,10 @@ foreach corner {SS FF} {
 }
 
 # Repair here covers the worst paths only, and global route repairs
-# again on better parasitics.
+# again on better parasitics. The tiles' input pins have no slew
+# limit in their views, so the flow gives every pin the library's
+# 320 ps for repair; the SDC is unchanged.
+set_max_transition 320 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS)
@@ -349,7 +215,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.rpt
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
-lassign [clock_arrivals] top_mean tile_mean
+lassign [clock_balance::means $tile_insertion] top_mean tile_mean
 puts [format "cts: after repair, top registers at %.1f ps, tiles' registers at %.1f ps" $top_mean $tile_mean]
 foreach corner {SS FF} {
     puts [format "cts: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

@@ -18,6 +18,43 @@ set block [ord::get_db_block]
 set final $results/6_final
 
 # ==============================================================
+# Dangling drivers
+# ==============================================================
+# Scan stitching moves the top's own scan_out ports off the RTL's
+# tie-low nets, which keeps each tie with its output buffer but no
+# load. write_verilog would then name two drivers for each of those
+# ports, so buffers and ties that drive nothing are removed here,
+# with their nets and wires.
+
+proc driver_pin {inst} {
+    foreach name {Y L H} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set removed 0
+set again   1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]]} continue
+        set output [driver_pin $inst]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+    }
+}
+puts "final: $removed buffers and ties without a load removed"
+
+# ==============================================================
 # Fill and supplies
 # ==============================================================
 

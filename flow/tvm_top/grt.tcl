@@ -1,5 +1,5 @@
 # ==============================================================
-# grt.tcl: global route of the top and repair on its parasitics
+# grt.tcl: global route of the top and its clock balance
 # ==============================================================
 
 set_thread_count $::env(NUM_CORES)
@@ -28,37 +28,39 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 
 # ==============================================================
-# Repair on global-route parasitics
+# Clock balance on global-route parasitics
 # ==============================================================
+# The clock wires' delays on global-route parasitics differ from the
+# placement estimate by up to 60 ps a net (tvm_top_route_01), so the
+# delay chains that the clock stage set are set again here, one kind
+# at a time, each in an incremental global route. An incremental
+# route leaves the overflow around new cells in place (GRT-0116 after
+# 79 gate delay buffers), so the rounds allow it, and a full global
+# route after repair must end without it.
 
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
-# Hold was repaired after the tree. Its repair here, on 3,803
-# endpoints, made no progress in 13 minutes, so it runs only when
-# asked for.
-if {$::env(ROUTE_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_passes $::env(REPAIR_PASSES)
+source $script_dir/clock_balance.tcl
+set tile_insertion [clock_balance::tile_insertion]
+
+proc clock_round {command} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set changed [uplevel #0 $command]
+    if {$changed != 0} {
+        global_connect
+        detailed_placement
+    }
+    global_route -end_incremental -allow_congestion
 }
 
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
-
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+clock_round clock_balance::balance_gates
+clock_round clock_balance::balance_taps
+clock_round [list clock_balance::balance_roots $tile_insertion]
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_route_grt_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_route_grt_hold.rpt
-
-set summary [open $reports/5_route_grt_summary.txt w]
-foreach corner {SS FF} {
-    puts $summary [format "setup_wns_%s_ps    %.1f" $corner [worst_slack -max -scene $corner]]
-    puts $summary [format "setup_tns_%s_ps    %.1f" $corner [total_negative_slack -max -scene $corner]]
-    puts $summary [format "hold_wns_%s_ps     %.1f" $corner [worst_slack -min -scene $corner]]
-    puts $summary [format "hold_tns_%s_ps     %.1f" $corner [total_negative_slack -min -scene $corner]]
-}
-close $summary
+lassign [clock_balance::means $tile_insertion] top_mean tile_mean top_spread tile_spread
+puts [format "grt: balanced, top registers at %.1f ps (spread %.1f), tiles' registers at %.1f ps (spread %.1f)" \
+    $top_mean $top_spread $tile_mean $tile_spread]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_design_area
-write_db $results/5_1_grt.odb
+write_db $results/5_1_balance.odb

@@ -1,0 +1,71 @@
+# ==============================================================
+# grt_repair.tcl: repair of the top on global-route parasitics
+# ==============================================================
+
+set_thread_count $::env(NUM_CORES)
+set results    $::env(RESULTS_DIR)
+set reports    $::env(REPORTS_DIR)
+set script_dir [file dirname [info script]]
+
+source $::env(PLATFORM_TCL)
+source $script_dir/corners.tcl
+read_db $results/5_1_balance.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+
+# The clock balance's cells were made in the database during an
+# incremental route, and repair in that session stopped with EST-0104
+# (inconsistent parasitics state). It runs here, in a session of its
+# own, on the guides stored with the balanced database.
+estimate_parasitics -global_routing
+
+# ==============================================================
+# Repair on global-route parasitics
+# ==============================================================
+# As after the tree, every pin is held to the library's 320 ps for
+# repair, since the tiles' input pins carry no limit of their own.
+
+set_max_transition 320 [current_design]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
+# Hold was repaired after the tree. Its repair here, on 3,803
+# endpoints of the first tree, made no progress in 13 minutes, so it
+# runs only when asked for, and then without regard to setup, whose
+# misses at this point are on other paths.
+if {$::env(ROUTE_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+}
+
+detailed_placement
+check_placement -verbose
+
+# A full global route here rerouted tile inputs far round again after
+# repair had buffered them (tvm_top_route_02), so only the nets that
+# repair touched are routed again.
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_route_grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_route_grt_hold.rpt
+
+set summary [open $reports/5_route_grt_summary.txt w]
+foreach corner {SS FF} {
+    puts $summary [format "setup_wns_%s_ps    %.1f" $corner [worst_slack -max -scene $corner]]
+    puts $summary [format "setup_tns_%s_ps    %.1f" $corner [total_negative_slack -max -scene $corner]]
+    puts $summary [format "hold_wns_%s_ps     %.1f" $corner [worst_slack -min -scene $corner]]
+    puts $summary [format "hold_tns_%s_ps     %.1f" $corner [total_negative_slack -min -scene $corner]]
+}
+close $summary
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+write_db $results/5_1_grt.odb
