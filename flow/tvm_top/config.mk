@@ -92,16 +92,22 @@ export REPAIR_PASSES         = 20
 # Routing
 # ==============================================================
 
-# With the tile's 0.25, global routing of the repaired top was still
-# removing overflow after 17 extra iterations of a minute each; after
-# placement, with none, it had needed 9.
-export ROUTE_LAYER_ADJUSTMENT  = 0.10
+# With 0.10 on every layer, detailed routing of tvm_top_route_01 left
+# 80,670 markers after its first pass, most of them on M2 to M4,
+# while M5 to M7 carried under 20% of their tracks at global route.
+# Emptier lower layers (0.50, 0.35 and 0.25 on M2 to M4) and the
+# tile's 0.25 on every layer both left global routing removing
+# overflow after 17 extra iterations, so 0.10 stays.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 
 # ==============================================================
 # Repair at global route
 # ==============================================================
 
-export ROUTE_HOLD_REPAIR       = 1
+# Hold repair on global-route parasitics reroutes each net it touches
+# incrementally, and on 4,758 endpoints it made no progress in 5
+# minutes, so it is left out until hold is mended after routing.
+export ROUTE_HOLD_REPAIR       = 0
 
 # ==============================================================
 # Detailed routing

@@ -19,7 +19,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The clock balance's cells were made in the database during an
 # incremental route, and repair in that session stopped with EST-0104
@@ -37,10 +39,9 @@ set_max_transition 320 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
-# Hold was repaired after the tree. Its repair here, on 3,803
-# endpoints of the first tree, made no progress in 13 minutes, so it
-# runs only when asked for, and then without regard to setup, whose
-# misses at this point are on other paths.
+# Hold was repaired after the tree. Its repair here reroutes every net
+# it changes, and made no progress in 5 to 13 minutes, so it runs only
+# when asked for, and then without regard to setup.
 if {$::env(ROUTE_HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
 }

@@ -89,6 +89,55 @@ proc snake {insts} {
     return $ordered
 }
 
+# Registers of one clock branch in a row, branches in snake order of
+# their centres. A scan link between two branches of different gates
+# needs hold buffers once the trees are built, and with location
+# order alone the top's chains needed 11,027.
+proc by_branch {insts} {
+    set branches [dict create]
+    foreach inst $insts {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {branch members} $branches {
+        set x 0.0
+        set y 0.0
+        foreach inst $members {
+            lassign [location $inst] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
+        }
+        set count [llength $members]
+        lappend centres [list $branch [expr {-int(floor($y / $count / 10.0))}] [expr {$x / $count}]]
+    }
+    set ordered {}
+    set west_first 1
+    foreach band [lsort -unique -integer [lmap item $centres {lindex $item 1}]] {
+        set members [lsearch -all -inline -index 1 -integer $centres $band]
+        foreach item [lsort -real -index 2 [expr {$west_first ? "-increasing" : "-decreasing"}] $members] {
+            lappend ordered {*}[snake [dict get $branches [lindex $item 0]]]
+        }
+        set west_first [expr {!$west_first}]
+    }
+    return $ordered
+}
+
+# A scan_out port that the RTL tied low leaves its tie and buffer
+# behind when it moves to its chain.
+proc drop_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set input [$inst findITerm A]
+        set next  [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Connect one chain from its scan_in bit to its scan_out bit
 proc stitch {bit insts} {
     global block
@@ -110,7 +159,10 @@ proc stitch {bit insts} {
             [$inst findITerm QN] connect $scan_net
         }
     }
-    [$block findBTerm scan_out\[$bit\]] connect $scan_net
+    set port [$block findBTerm scan_out\[$bit\]]
+    set old  [$port getNet]
+    $port connect $scan_net
+    drop_dangling $old
 }
 
 # ==============================================================
@@ -126,7 +178,7 @@ if {[llength $pclk_flops] > $max_chain || [llength $clk_flops] > $clk_chains * $
     error "Scan: [llength $clk_flops] clk and [llength $pclk_flops] pclk flops exceed $top_chains chains of $max_chain"
 }
 
-stitch [expr {$all_chains - 1}] [snake $pclk_flops]
+stitch [expr {$all_chains - 1}] [by_branch $pclk_flops]
 puts "Scan: chain [expr {$all_chains - 1}] pclk [llength $pclk_flops] flops"
 
 set by_x [lsort -real -index 1 [lmap inst $clk_flops {list $inst [lindex [location $inst] 0]}]]
@@ -135,6 +187,6 @@ for {set j 0} {$j < $clk_chains} {incr j} {
     set start [expr {$j * $count / $clk_chains}]
     set end   [expr {($j + 1) * $count / $clk_chains - 1}]
     set group [lmap item [lrange $by_x $start $end] {lindex $item 0}]
-    stitch [expr {$first_bit + $j}] [snake $group]
+    stitch [expr {$first_bit + $j}] [by_branch $group]
     puts "Scan: chain [expr {$first_bit + $j}] clk [llength $group] flops"
 }
