@@ -28,8 +28,9 @@ ci-cases:
 # --------------------------------------------------------------
 # Sign-off of the function
 # --------------------------------------------------------------
+# Coverage joined at the RTL freeze (README).
 ci-bench:
-	signoff run signoff/tvm_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/tvm_top.toml --only lock,design,bench,mutants,coverage \
 	  -j $(CI_THREADS) --out $(CI_OUT)/ci_top
 
 # --------------------------------------------------------------

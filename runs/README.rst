@@ -56,6 +56,12 @@ tvm_top_place_02            placement  -169.0    -229,062     -121.0    n/a     
 tvm_top_place_03            placement  -14.2     -543         n/a       0         n/a    94852
 tvm_top_cts_01 (stock)      CTS        -214.3    -184,280     n/a       n/a       n/a    n/a
 tvm_top_cts_01 (own trunk)  CTS        -121.0    -43,055      9.1       n/a       n/a    96200
+tvm_top_route_01 (GRT)      GRT        -730.7    -138,320     -157.5    0         n/a    n/a
+tvm_top_route_02 (CTS)      CTS        -121.0    -43,084      9.2       n/a       n/a    96288
+tvm_top_route_02 (GRT)      GRT        -572.3    -93,692      -101.5    0         n/a    96428
+tvm_top_route_03 (place)    placement  -10.5     -27          n/a       0         n/a    94877
+tvm_top_route_03 (CTS)      CTS        -139.1    -103,746     7.5       n/a       n/a    95938
+tvm_top_route_03 (GRT)      GRT        -135.6    -83,984      -47.5     0         n/a    96037
 ==========================  =========  ========  ===========  ========  ========  =====  =========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -70,3 +76,10 @@ tvm_top_cts_01 on, the top's figures are with its built trees, placement
 parasitics and the tile's views from its routed database, and the hold
 figure is the worse of SS and FF. Run 02's area is the design area with
 the tiles, the others without them.
+
+tvm_top_route_01 was stopped at global route. tvm_top_route_02 sets
+the clock's delay chains again on global-route parasitics, and
+tvm_top_route_03 chains the top's flops by clock branch and repairs at
+global route without a full second route. GRT rows are on global-route
+parasitics with the hold figure at FF, and route_03's placement row has
+ideal clocks.

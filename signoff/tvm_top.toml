@@ -2,8 +2,12 @@
 # tvm_top.toml: sign-off configuration of the marker top
 # ==============================================================
 
-include = ["signoff/tvm_top.limits.toml", "signoff/tvm_top_power.toml"]
-design  = "design.json"
+include  = ["signoff/tvm_top.limits.toml", "signoff/tvm_top_power.toml"]
+design   = "design.json"
+
+# The flat top holds about 430,000 cells, so every tool gets three
+# times its usual time.
+patience = 3
 
 # --------------------------------------------------------------
 # Bench

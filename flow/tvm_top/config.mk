@@ -118,7 +118,11 @@ export ROUTE_HOLD_REPAIR       = 0
 # far it misses, so that every later stage and check has run once;
 # the floor is raised again once the top's trees are rebuilt.
 export ROUTE_SLACK_FLOOR_PS    = -1000
-export DETAILED_ROUTE_END_ITER = 40
+
+# Each pass of the detailed router takes one to three hours on the
+# top as it stands (tvm_top_route_03), so the first full pass stops
+# after the router's first pass and its markers are listed as misses.
+export DETAILED_ROUTE_END_ITER = 0
 
 # ==============================================================
 # Fill
