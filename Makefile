@@ -188,6 +188,28 @@ $(TILE_VIEWS)/views.done: $(TILE_STAMPS)/views.hash | $(TILE_BUILD)/6_final.odb 
 signoff-tile: tile-gds
 	signoff run signoff/tvm_tile.toml -j $(THREADS)
 
+signoff-top: top-final
+	signoff run signoff/tvm_top.toml -j $(THREADS)
+
+# Every level from RTL to GDS with its hand-off views, then both
+# sign-off runs and the project's own checks. The builds must
+# succeed; the judging steps all run, and each one's verdict goes
+# into build/signoff/steps.txt.
+SIGNOFF_STEPS := signoff-tile signoff-top check-latency check-xstate check-slvt check-outline \
+                 check-scan-shift check-scan-shift-top check-clock-spread check-flat-timing check-skew \
+                 check-idle-power
+
+.PHONY: signoff signoff-top
+signoff:
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-final top-handoff
+	@mkdir -p build/signoff; : > build/signoff/steps.txt; status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then verdict=done; else verdict=FAILED; status=1; fi; \
+	  printf '%-20s %s\n' $$step $$verdict >> build/signoff/steps.txt; \
+	done; \
+	cat build/signoff/steps.txt; exit $$status
+
 clean-tile:
 	rm -rf $(TILE_BUILD)
 

@@ -54,9 +54,10 @@ TOP_DIR := $(TOP_ROOT)/flow/tvm_top
 $(eval $(call top_stamp_rule,synth,,$(TOP_RTL) $(TOP_DIR)/synth.tcl $(TOP_SDC),Design|Synthesis))
 $(eval $(call top_stamp_rule,floorplan,$(TOP_STAMPS)/synth.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(TOP_SDC),Floorplan|Scan))
 $(eval $(call top_stamp_rule,place,$(TOP_STAMPS)/floorplan.hash,$(addprefix $(TOP_DIR)/,place.tcl scan_stitch.tcl) $(TOP_SDC),Placement|Scan))
-$(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,cts.tcl corners.tcl) $(TOP_SDC) $(addprefix $(TOP_VIEWS)/tvm_tile_,SS.lib FF.lib clock_SS.txt),Clock tree|Timing repair))
-$(eval $(call top_stamp_rule,grt,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,grt.tcl corners.tcl) $(TOP_SDC),Routing|Timing repair))
-$(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP_DIR)/,route.tcl corners.tcl),Detailed routing))
+$(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,cts.tcl clock_balance.tcl corners.tcl) $(TOP_SDC) $(addprefix $(TOP_VIEWS)/tvm_tile_,SS.lib FF.lib clock_SS.txt),Clock tree|Timing repair))
+$(eval $(call top_stamp_rule,grt,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,grt.tcl clock_balance.tcl corners.tcl) $(TOP_SDC) $(TOP_VIEWS)/tvm_tile_clock_SS.txt,Clock tree|Routing))
+$(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP_DIR)/,grt_repair.tcl corners.tcl) $(TOP_SDC),Routing|Timing repair|Repair at global route))
+$(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/grt_repair.hash,$(addprefix $(TOP_DIR)/,route.tcl corners.tcl),Detailed routing))
 $(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
@@ -132,9 +133,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash | $(TOP_RESULTS)/3_place.odb
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash | $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_balance.odb: $(TOP_STAMPS)/grt.hash | $(TOP_RESULTS)/4_cts.odb
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt_repair.hash | $(TOP_RESULTS)/5_1_balance.odb
+	rm -f $@
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	test -s $@
 
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -168,3 +174,44 @@ top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 
 ci-top-early: $(TOP_RESULTS)/1_2_yosys.v
 	cd $(TOP_ROOT) && signoff run signoff/tvm_top.toml --early $(TOP_RESULTS:$(TOP_ROOT)/%=%)/1_2_yosys.v
+
+# ==============================================================
+# Hand-off views
+# ==============================================================
+# Each corner gets its own session, because with several corners
+# loaded every timing view takes the slow clock-to-output. The
+# database and GDS can be pointed at another routed top.
+
+TOP_HANDOFF        ?= $(TOP_WORK)/handoff
+TOP_HANDOFF_DB     ?= $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_GDS    ?= $(TOP_RESULTS)/6_final.gds
+TOP_HANDOFF_FILES  := $(TOP_ROOT)/flow/scripts/write_top_views.tcl $(TOP_ROOT)/flow/constraints/tvm_top_view.sdc $(TOP_SDC)
+TOP_HANDOFF_TILE   := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/tvm_tile_$(corner).lib)
+TOP_HANDOFF_VIEWS  := tvm_top.gds tvm_top.lef tvm_top.v tvm_top.sdc \
+                      $(foreach corner,$(TOP_CORNERS),tvm_top_$(corner).lib tvm_top_$(corner).spef)
+
+# The stamp takes the database and GDS as content, so the views are
+# rewritten only when the routed top or a script really changed.
+$(eval $(call top_stamp_rule,handoff,$(TOP_HANDOFF_DB) $(TOP_HANDOFF_GDS),$(TOP_HANDOFF_FILES) $(TOP_HANDOFF_TILE),))
+
+.PHONY: top-handoff
+
+top-handoff: $(TOP_HANDOFF)/handoff.done
+
+$(TOP_HANDOFF)/handoff.done: $(TOP_STAMPS)/handoff.hash
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)/logs
+	cp $(TOP_HANDOFF_GDS) $(TOP_HANDOFF)/tvm_top.gds
+	missed=0; \
+	for corner in $(TOP_CORNERS); do \
+	  log=$(TOP_HANDOFF)/logs/write_top_views_$$corner.log; \
+	  ( cd $(TOP_ROOT) && $(TOP_ENV) VIEW_CORNER=$$corner TOP_HANDOFF=$(TOP_HANDOFF) \
+	      TOP_HANDOFF_DB=$(TOP_HANDOFF_DB) TOP_TILE_VIEWS=$(TOP_VIEWS) \
+	      openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/scripts/write_top_views.tcl ) \
+	    > $$log 2>&1 || { tail -3 $$log; missed=1; }; \
+	done; \
+	for view in $(TOP_HANDOFF_VIEWS); do \
+	  test -s $(TOP_HANDOFF)/$$view || { echo "top-handoff: $$view is missing or empty"; missed=1; }; \
+	done; \
+	test $$missed = 0
+	touch $@
