@@ -83,7 +83,10 @@ foreach line [split [read $handle] "\n"] {
     if {$driver eq ""} {
       error "flat_timing: unannotated driver $name is neither a pin nor a port"
     }
-    set loads [lsearch -all -inline -not -exact [get_fanout -from $driver -flat -pin_levels 1] $driver]
+    # An unconnected port comes back from get_fanout as its own pin, a
+    # different object from the port, so the two are compared by name.
+    set loads [lsearch -all -inline -not -exact \
+      [lmap pin [get_fanout -from $driver -flat -pin_levels 1] {get_full_name $pin}] [get_full_name $driver]]
     if {![llength $loads]} {
       incr floating
     } else {
