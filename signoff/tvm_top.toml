@@ -61,6 +61,45 @@ stage  = "layout"
 reason = "scan flops, the top's chains and the clock-gate test enables are added by the floorplan and placement scripts; the tile chains are wired through in the RTL"
 
 # --------------------------------------------------------------
+# Unread inputs
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, and bits 1:0 of PADDR are ignored (Interface, section 8.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+          "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+          "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "LOD_BIAS takes bits 7:0 and COUNTER_CLEAR bit 0, the only writable fields of the register map (Interface, section 8.1), so PWDATA bits 31:8 are never stored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["quad_data[150]", "quad_data[151]", "quad_data[152]",
+          "quad_data[153]", "quad_data[154]", "quad_data[155]",
+          "quad_data[156]", "quad_data[157]", "quad_data[158]",
+          "quad_data[159]", "quad_data[310]", "quad_data[311]",
+          "quad_data[312]", "quad_data[313]", "quad_data[314]",
+          "quad_data[315]", "quad_data[316]", "quad_data[317]",
+          "quad_data[318]", "quad_data[319]", "quad_data[470]",
+          "quad_data[471]", "quad_data[472]", "quad_data[473]",
+          "quad_data[474]", "quad_data[475]", "quad_data[476]",
+          "quad_data[477]", "quad_data[478]", "quad_data[479]",
+          "quad_data[630]", "quad_data[631]", "quad_data[632]",
+          "quad_data[633]", "quad_data[634]", "quad_data[635]",
+          "quad_data[636]", "quad_data[637]", "quad_data[638]",
+          "quad_data[639]"]
+reason = "bits 159:150 of each quad slot are ignored by every slot kind (Interface, section 3.2)"
+
+# --------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------
 
@@ -71,7 +110,10 @@ reason = "asynchronous reset pins, each sampled by two plain flops of its own cl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.request", "u_regs.acknowledge", "u_core_reset_sync.rst_n_out"]
+# Synthesis keeps one of the two equal rst_n synchronizers of the
+# RTL, under the name u_east_reset_sync, so the core reset state that
+# the pclk side samples leaves from there.
+from   = ["u_regs.request", "u_regs.acknowledge", "u_east_reset_sync.rst_n_out"]
 reason = "four-phase APB request and acknowledge, and the core reset state seen by the pclk side"
 
 [[crossing]]
