@@ -98,7 +98,8 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - moderate
      - 0.5% for the tile and 2.5% for the top, bumps given as several
        source points over each pad.
-     - top IR analysis on the sustained workload
+     - top IR analysis on the sustained workload (first run,
+       tvm_top_final_01: 9.99% on VDD and 14.70% on VSS, open)
 
 2 Second review
 ===============
@@ -145,4 +146,6 @@ test or run named.
      - moderate
      - Static IR at both levels with four neighbouring tiles each taking
        one quad per cycle.
-     - not yet run (top IR analysis)
+     - top IR analysis on the sustained workload, which spreads the load
+       over every tile rather than four neighbours (first run,
+       tvm_top_final_01: 14.70%, open); the four-tile case is not yet run

@@ -62,6 +62,7 @@ tvm_top_route_02 (GRT)      GRT        -572.3    -93,692      -101.5    0       
 tvm_top_route_03 (place)    placement  -10.5     -27          n/a       0         n/a    94877
 tvm_top_route_03 (CTS)      CTS        -139.1    -103,746     7.5       n/a       n/a    95938
 tvm_top_route_03 (GRT)      GRT        -135.6    -83,984      -47.5     0         n/a    96037
+tvm_top_final_01            GDS        -198.9    -138,592     -44.6     0         72864  96032
 ==========================  =========  ========  ===========  ========  ========  =====  =========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -83,3 +84,6 @@ tvm_top_route_03 chains the top's flops by clock branch and repairs at
 global route without a full second route. GRT rows are on global-route
 parasitics with the hold figure at FF, and route_03's placement row has
 ideal clocks.
+tvm_top_final_01 stops the detailed router after its first pass, so its
+DRC figure is the markers that sign-off's routing check counted, and its
+timing is on the extracted top with the tiles' views.

@@ -17,7 +17,8 @@ After the tree, hold repair needed 11,027 buffers on 6,354 endpoints,
 nearly all of them scan inputs. The top's chains were stitched by
 location alone, so a chain stepped from one clock gate's registers to
 another's every few flops, and each such link saw the skew between two
-gate branches. The buffers crowd the spine's rows at 70% utilization.
+gate branches. The buffers join the cells that the placer packs at its
+target density of 0.60.
 
 Repair at global route ended in a full global route, which routed some
 tile inputs far round again after repair had buffered them (100 fF and
@@ -78,7 +79,11 @@ M2 to M4:
 Its second pass ran at about 100 minutes on 8 threads and was stopped
 at 30% with 67,009 markers. Emptier lower layers at global route (0.50,
 0.35 and 0.25 on M2 to M4) left overflow after 17 extra iterations and
-were dropped. The spine's utilization of 70% and the hold buffers in it
+were dropped. The design's utilization of 70% counts the tiles. The
+top's own cells cover about 21% of the core outside the tiles (10,972
+um2, as sign-off measured it in tvm_top_final_01), but the placer packs
+them at its target density of 0.60, and the markers sit on the layers
+that reach the cells' pins. The placement density and the hold buffers
 are the next targets for routability.
 
 Not done

@@ -21,62 +21,91 @@ edge and the bitmap in the north band.
 
 ![Placed tvm_top](runs/tvm_top_place.png)
 
+![tvm_top after one pass of detailed routing](runs/tvm_top_final.png)
+
+The top above is shown after placement and after its first full pass
+(tvm_top_final_01), with one pass of detailed routing.
+
 ## Status
 
 `tvm_tile` is signed off: `signoff run signoff/tvm_tile.toml` gives
 SIGNOFF PASS on commit cabf4a9 (run tvm_tile_route_02 c). The top is not
-signed off. It is placed and has its clock trees, and its first global
-route was stopped at a setup WNS of -730.7 ps (`runs/tvm_top_route_01.rst`),
-so it has no detailed route, GDS or full `signoff` run yet. Its
-function-side checks ran in `signoff` (design, bench, coverage and
-mutants pass; size is open). The figures below come from the runs named
-in the table.
+signed off. On commit 00e174f it is placed, has its clock trees and is
+globally routed without overflow at a setup WNS of -135.6 ps and a hold
+WNS of -47.5 ps (`runs/tvm_top_route_03.rst`). Its first full pass
+(`runs/tvm_top_final_01.rst`, flow of commit 6492165) stops the detailed
+router after one pass, which leaves 96,896 markers, and goes on to GDS,
+the hand-off views, a full `signoff` run and every project check.
+`signoff` gives SIGNOFF FAIL there. Routing, DRC, LVS (shorts), slack,
+clocks, electrical and IR fail, each with a row in `signoff/pending`,
+and structure and crossings pass since their entries were corrected.
+The idle power ratio passes (12.70%), the top's scan chains all shift,
+and flat timing and core skew (137.9 ps at SS) fail.
+
+RTL freeze is declared at commit 4131041, the last change under `rtl/`.
+From here on an RTL change needs a reason from a report, a review or a
+failing test. Coverage has joined CI with this declaration.
+
+The figures below come from the runs named in the table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile, SS setup | 1.0 GHz | WNS +5.9 ps, TNS 0 (routed, extracted) | tvm_tile_route_02 c |
 | Core clock, tile, hold SS / FF | 0 ps | +25.4 / +5.8 ps | tvm_tile_route_02 c |
-| Core clock, top, SS setup after placement | 1.0 GHz, WNS -50 ps | -14.2 ps (ideal clocks) | tvm_top_place_03 |
-| Core clock, top, SS setup after the trees | 1.0 GHz | -121.0 ps, TNS -43.1 ns (placement parasitics) | tvm_top_cts_01 |
-| Core clock, top, hold after the trees | 0 ps | +9.6 ps SS, +9.1 ps FF | tvm_top_cts_01 |
-| Core clock, top, at global route | 1.0 GHz | setup -730.7 ps, hold -157.5 ps (FF) | tvm_top_route_01 (stopped) |
+| Core clock, top, SS setup after placement | 1.0 GHz | WNS -10.5 ps, TNS -27 ps (ideal clocks) | tvm_top_route_03 |
+| Core clock, top, SS setup after the trees | 1.0 GHz | -139.1 ps (placement parasitics) | tvm_top_route_03 |
+| Core clock, top, at global route | 1.0 GHz | setup -135.6 ps SS, +15.4 ps FF; hold -20.6 ps SS, -47.5 ps FF | tvm_top_route_03 |
+| Top clock balance at global route | 100 ps core skew | top registers 782.3 ps (spread 204.2 ps), tiles' registers 775.6 ps | tvm_top_route_03 |
 | Sustained input rate | 4.0 quads/cycle | 4.000 (random window order 4.000) | bench `workload` |
 | Latency, acceptance to set | 16 cycles | 16 (farthest tile), 13 (nearest) | `make check-latency` |
 | Tile outline | 2:1 at 54% | 2.000, 53.5% at floorplan | `make check-outline` |
-| Channels | 12 um | 6.05 um | `make check-outline` |
-| Scan chains | 350 flops | 237 (tile), 290 (top) | `make check-scan-shift`, tvm_top_place_03 |
+| Channels | at most 12 um | 6.05 um | `make check-outline` |
+| Scan chains | 350 flops | 237 (tile), 290 (top), every chain shifted | `make check-scan-shift`, `check-scan-shift-top` |
 | Tile clock leaf spread | 30 ps share of 100 ps | 32.0 ps at SS | tvm_tile_route_02 c (open) |
 | Tile static IR drop | 0.5% | passes (`ir`) | tile sign-off |
+| Top, extracted, func SS / FF | 1.0 GHz, hold 0 | setup -198.9 ps (1,845 endpoints); hold -50.6 ps at FF | tvm_top_final_01 (`signoff`) |
+| Top static IR drop | 2.5% | 9.99% VDD, 14.70% VSS | tvm_top_final_01 (`signoff`, open) |
+| Top power, sustained, TT | no limit | 62.05 mW | tvm_top_final_01 (`signoff`) |
+| Idle power ratio | 15% | 12.70% (11.59 of 91.27 mW, flat) | `make check-idle-power`, tvm_top_final_01 |
+| Core skew, tile and top port registers | 100 ps | 137.9 ps SS, 74.5 ps FF | `make check-skew`, tvm_top_final_01 (open) |
+| SLVT share, tile / top / overall | 28% | 15.9% / 20.4% / 16.6% | `make check-slvt`, tvm_top_final_01 |
 | Mutants, top / tile | 85% | 90% (27 of 30) / 93% (28 of 30) | `signoff --only mutants` |
 | Coverage, top | 90% lines and branches | 100% / 100% | `signoff --only coverage` |
 | Top size (logic cells) | 48,000 | 50,430 | `signoff --only size` (open) |
 
 Closed: the specification and model, the full RTL of both levels at 14
-tiles, the testbench with every review case at any tile count, mutants and
-coverage above their bars, the tile from RTL to a signed-off GDS with its
-hand-off views, the top through placement (WNS -14.2 ps) with its clock
-trees, and the project's own latency, four-state, SLVT, outline, scan-shift
-and leaf-spread checks.
+tiles (frozen), the testbench with every review case at any tile count,
+mutants and coverage above their bars, the tile from RTL to a signed-off
+GDS with its hand-off views, the top through global routing with its
+clock trees balanced on global-route parasitics, and the project's own
+latency, four-state, SLVT, outline, scan-shift (every chain of both
+levels) and leaf-spread checks.
 
-Open, with their figures in `signoff/pending` where `signoff` judges them:
+Open, with their figures in `signoff/pending` where they are judged:
 
-- The top's clock trees leave setup at -121 ps after repair. The tiles'
-  registers sit 297 ps below a trunk that takes 460 ps to reach the east
-  end, so the top's registers are clocked at about 770 ps, and 5% OCV on
-  the parts of the trees that two registers do not share costs up to about
-  75 ps of each path (`runs/tvm_top_cts_01.rst`).
-- On global-route parasitics the register tree's arrivals spread far
-  wider than on placement parasitics (a dispatch register at 974 ps
-  against a tile pin at 421 ps), and some tile input nets are routed far
-  around (`runs/tvm_top_route_01.rst`). The tree has to be built and
-  judged on better parasitics, with the trees sharing their upper part,
-  before the top is routed.
+- The top's IR drop (14.70% against 2.5%), with its worst point in the
+  spine. The path from the M8 and M9 mesh down to the spine's rails is
+  to be traced.
+- The scan enable's slew at the clock gates' SE pins (694 ps), which
+  repair skips while scan_en is held by case analysis.
+- Synthesis merges the two equal rst_n synchronizers of the RTL, so the
+  east end's own synchronizer is not kept as such.
+
+- Detailed routing of the top. Each pass of the router takes one to
+  three hours and leaves tens of thousands of markers on M2 to M4. The
+  top's own cells cover about 21% of the core outside the tiles, but the
+  placer packs them at a density of 0.60, with 5,432 hold buffers among
+  them.
+- Top timing: setup -135.6 ps at SS on global-route parasitics, mostly
+  in the intake and at the clock gates' enables, and hold -47.5 ps at FF.
+  Hold repair on global-route parasitics reroutes every net it touches
+  and did not progress, so hold is to be mended after routing.
+- The top registers' clock arrivals spread over 204 ps inside the clock
+  gates' branches, against a core skew limit of 100 ps.
 - The top's logic is 50,430 cells against 48,000.
 - The tile's leaf spread is 32.0 ps against its 30 ps share.
-- The top's detailed routing, GDS, full sign-off, IR drop and power; flat
-  timing, core skew and the idle power ratio on the routed top. RTL is not
-  frozen. The tile drop statistics reach the register block in one cycle
-  from every tile; they need a register stage near the tiles.
+- The tile drop statistics reach the register block in one cycle from
+  every tile and are among the worst setup paths.
 
 ## Layout of the repository
 
@@ -99,11 +128,15 @@ Open, with their figures in `signoff/pending` where `signoff` judges them:
 runs the checks that CI runs (`make ci`): the model's unit tests, the
 generated cases, `signoff` on the bench with mutants, the tile flow
 through placement with its floorplan check, and the early constraint
-checks of both levels. Each flow stage has its own target
-(`make tile-synth` to `make tile-views`, `make top-synth` to
-`make top-final`), writes its own database under `build/`, and reruns
-only when the content of its inputs changes. `make signoff-tile` runs the
-tile's sign-off.
+checks of both levels, with coverage. Each flow stage has its own
+target (`make tile-synth` to `make tile-views`, `make top-synth`,
+`top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route` and
+`top-final`), writes its own database under `build/`, and reruns only
+when the content of its inputs changes. `make signoff-tile` and
+`make signoff-top` run each level's sign-off. `make signoff` rebuilds
+both levels from RTL to GDS with their hand-off views, runs both
+sign-offs and then every project check, and lists each step's verdict
+in `build/signoff/steps.txt`.
 
 ## Tools
 
