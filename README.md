@@ -90,18 +90,21 @@ Open, with their figures in `signoff/pending` where they are judged:
   repair skips while scan_en is held by case analysis.
 - Synthesis merges the two equal rst_n synchronizers of the RTL, so the
   east end's own synchronizer is not kept as such.
-
 - Detailed routing of the top. Each pass of the router takes one to
   three hours and leaves tens of thousands of markers on M2 to M4. The
   top's own cells cover about 21% of the core outside the tiles, but the
   placer packs them at a density of 0.60, with 5,432 hold buffers among
   them.
-- Top timing: setup -135.6 ps at SS on global-route parasitics, mostly
-  in the intake and at the clock gates' enables, and hold -47.5 ps at FF.
+- Top timing: setup -198.9 ps at SS after the first full pass
+  (-135.6 ps at global route), mostly in the intake and the crossbar's
+  bus, and hold -50.6 ps at FF.
   Hold repair on global-route parasitics reroutes every net it touches
   and did not progress, so hold is to be mended after routing.
 - The top registers' clock arrivals spread over 204 ps inside the clock
   gates' branches, against a core skew limit of 100 ps.
+- `make signoff` has not yet run as one command from a clean checkout.
+  Its steps ran one by one on the build of this state (tvm_top_final_01
+  and the tile's sign-off on commit cabf4a9).
 - The top's logic is 50,430 cells against 48,000.
 - The tile's leaf spread is 32.0 ps against its 30 ps share.
 - The tile drop statistics reach the register block in one cycle from
