@@ -62,7 +62,8 @@ slack        func SS setup -198.9 ps on 1,845 endpoints; hold -50.6 ps at
              FF on 211 endpoints, scan_in to SI
 clocks       one port register 105.6 ps from the mean at SS; 68 clock pins
              over 60 ps at TT (186 ps)
-electrical   218 pins over 320 ps at SS, worst 694 ps on a clock gate's SE
+electrical   218 pins over 320 ps at SS, worst 694 ps on a clock gate's SE,
+             71 of the listed pins on scan_en
 ir           9.99% on VDD and 14.70% on VSS against 2.5%
 record       no row for tvm_top in runs/signoff.csv
 ===========  ==============================================================
@@ -98,4 +99,5 @@ Not done
 ========
 
 A detailed route to completion, hold repair, the IR drop's cause, and
-the scan enable's slew at the clock gates.
+the slew misses, of which the scan enable's at the clock gates are the
+worst.

@@ -86,8 +86,9 @@ Open, with their figures in `signoff/pending` where they are judged:
 - The top's IR drop (14.70% against 2.5%), with its worst point in the
   spine. The path from the M8 and M9 mesh down to the spine's rails is
   to be traced.
-- The scan enable's slew at the clock gates' SE pins (694 ps), which
-  repair skips while scan_en is held by case analysis.
+- Slew: 218 pins over 320 ps at SS, worst 694 ps on the scan enable at
+  a clock gate's SE pin, which repair skips while scan_en is held by
+  case analysis. The rest are logic and output buffer pins.
 - Synthesis merges the two equal rst_n synchronizers of the RTL, so the
   east end's own synchronizer is not kept as such.
 - Detailed routing of the top. Each pass of the router takes one to
