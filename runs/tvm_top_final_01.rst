@@ -73,6 +73,12 @@ record       no row for tvm_top in runs/signoff.csv
     fail setup/func/SS: -0.19889 ns (at least 0), u_intake.queue_occupancy[4]$_SDFF_PN0_/QN to u_xbar.bus_data[0][68]$_DFFE_PP_/D; 1845 of 24864 endpoints miss, by 138.6 ns in all
     fail drop/VSS: 14.697 % (at most 2.5), 103 mV at wire27779 (230.04, 57.24)
 
+The run with ``--record`` on commit 1476f86, on the same layout, passed
+structure and crossings and failed routing, ir, drc, lvs, slack, clocks
+and electrical with the same figures. Its verdict was FAIL rather than
+OPEN because the pending rows for those misses were written while it
+ran. Its figures are in runs/signoff.csv.
+
 Project checks
 ==============
 
