@@ -116,13 +116,13 @@ the port registers of both levels.
 
 Each tile is clocked at its clk pin, and its insertion delay is fixed
 as a target before the top is built (293 ps at SS, within 10 ps). The
-tile's figures are given below (run tvm_tile_route_02 c, from its views).
+tile's figures are given below (run tvm_tile_route_03, from its views).
 
 =====================================  ========  ========  ========  ========
 Figure                                 SS        TT        FF        Limit
 =====================================  ========  ========  ========  ========
-clk pin to mean register arrival       296.4 ps  218.3 ps  174.8 ps  n/a
-Spread of the register arrivals        32.0 ps   29.1 ps   27.7 ps   30 ps
+clk pin to mean register arrival       292.6 ps  215.1 ps  171.8 ps  n/a
+Spread of the register arrivals        26.4 ps   17.7 ps   15.4 ps   30 ps
 =====================================  ========  ========  ========  ========
 
 4 Resets
@@ -219,7 +219,7 @@ as below, because their drops add.
 ==================================  =========  ====================  =====================
 Share                               Limit      Measured, VDD / VSS   Run
 ==================================  =========  ====================  =====================
-Tile, cells to its M6 straps        0.5%       0.244% / 0.200%       tvm_tile_route_02 c
+Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03  
 Top, bumps to the tile straps       2.5%       9.99% / 14.70%        tvm_top_final_01
 Chip, above the M9 feed points      none       not analysed          n/a
 ==================================  =========  ====================  =====================

@@ -61,7 +61,7 @@ $(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.
 $(eval $(call top_stamp_rule,grt,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,grt.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC) $(TOP_VIEWS)/tvm_tile_clock_SS.txt,Clock tree|Routing))
 $(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP_DIR)/,grt_repair.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Routing|Timing repair|Repair at global route))
 $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/grt_repair.hash,$(addprefix $(TOP_DIR)/,route.tcl corners.tcl),Detailed routing))
-$(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
+$(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
 $(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 

@@ -166,6 +166,13 @@ export DETAILED_ROUTE_END_ITER = 64
 # branch means over 38 ps (tvm_top_route_06), so the ECO trims them.
 export ECO_CLOCK_TRIM          = 1
 
+# Setup on extracted parasitics was 95 ps below its global-route
+# figure on the four-pass route of tvm_top_route_06, so the ECO
+# repairs setup by threshold swaps, sizing and pin swaps, which leave
+# the routed nets in place (an empty list skips the repair).
+export ECO_SETUP_MOVES         = vt_swap sizeup swap
+export ECO_SETUP_REPAIR_TNS    = 100
+
 # ==============================================================
 # Fill
 # ==============================================================

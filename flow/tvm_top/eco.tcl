@@ -140,7 +140,8 @@ foreach net [$block getNets] {
 # ==============================================================
 # Clock trim
 # ==============================================================
-# The branches and roots are trimmed on the extracted parasitics
+# The branches, the tile tree's taps and the roots are trimmed on the
+# extracted parasitics
 # before hold is repaired, since hold depends on the clock arrivals.
 # The nets that the trim makes or reconnects carry the placement
 # estimate (Steiner tree, the clock wire RC of CTS_CLOCK_LAYER) until
@@ -151,11 +152,13 @@ global_route -start_incremental
 set clock_trimmed 0
 if {$::env(ECO_CLOCK_TRIM)} {
     source $script_dir/clock_balance.tcl
+    source $script_dir/clock_trim.tcl
     set tile_insertion [clock_balance::tile_insertion]
     # The second round sets the masters again after the legaliser has
     # moved the trim's cells, which shifted branches by up to 3 ps.
     foreach round {1 2} {
         incr clock_trimmed [clock_balance::trim_branches $tile_insertion]
+        incr clock_trimmed [clock_balance::trim_branches $tile_insertion taps]
         incr clock_trimmed [clock_balance::trim_roots $tile_insertion]
         legalise_changed
         clock_balance::estimate_touched
@@ -164,6 +167,28 @@ if {$::env(ECO_CLOCK_TRIM)} {
     dict for {name value} $trimmed {
         puts [format "eco: trimmed %-17s %.1f" $name $value]
     }
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > ${eco}_trimmed_setup.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> ${eco}_trimmed_setup.rpt
+
+# ==============================================================
+# Setup repair
+# ==============================================================
+# On the routed database setup is repaired only by moves that keep
+# every net as it is routed: a threshold swap keeps the cell's
+# layout, and a larger cell or swapped inputs change only the pins of
+# nets that the router takes again. New buffers would carry no wire
+# parasitics here and are therefore not among the moves.
+
+set setup_moves [join $::env(ECO_SETUP_MOVES) ,]
+if {$setup_moves ne ""} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $setup_moves \
+        -repair_tns $::env(ECO_SETUP_REPAIR_TNS) -verbose
+    set sized [timing_figures]
+    dict for {name value} $sized {
+        puts [format "eco: setup repair %-12s %.1f" $name $value]
+    }
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > ${eco}_sized_setup.rpt
 }
 
 # ==============================================================
