@@ -15,21 +15,21 @@ the placer's estimate at placement and global routing's at GRT. DRC
 counts the detailed router's markers, and area is the design area
 that OpenROAD reports.
 
-==========================  =========  ========  =======  ========  ========  =====  =========
-Run                         Stage      WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Area (um2)
-==========================  =========  ========  =======  ========  ========  =====  =========
-tvm_tile_place_01 (a)       placement  -5.5      -12.8    7.2       n/a       n/a    3042
-tvm_tile_place_01 (b)       placement  44.6      0.0      7.2       0.064     n/a    3011
-tvm_tile_cts_01 (a)         CTS        37.0      0.0      9.8       n/a       n/a    3248
-tvm_tile_cts_01 (b)         CTS        37.0      0.0      9.6       n/a       n/a    3259
-tvm_tile_route_01 (GRT)     GRT        2.1       0.0      10.0      0         n/a    3261
-tvm_tile_route_01 (final)   GDS        14.1      0.0      6.1       0         0      3261
-tvm_tile_route_02 a (final) GDS        11.5      0.0      5.3       0         0      3278
-tvm_tile_route_02 b (final) GDS        7.4       0.0      4.7       0         0      3278
-tvm_tile_route_02 c (GRT)   GRT        3.0       0.0      8.2       0         n/a    3301
-tvm_tile_route_02 c (final) GDS        5.9       0.0      5.8       0         0      3282
-tvm_tile_route_03 (final)   GDS        2.2       0.0      6.2       0         0      3276
-==========================  =========  ========  =======  ========  ========  =====  =========
+===========================  =========  ========  ========  =========  ========  ===  ==========
+Run                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===========================  =========  ========  ========  =========  ========  ===  ==========
+tvm_tile_place_01 (a)        placement  -5.5      -12.8     7.2        n/a       n/a  3042
+tvm_tile_place_01 (b)        placement  44.6      0.0       7.2        0.064     n/a  3011
+tvm_tile_cts_01 (a)          CTS        37.0      0.0       9.8        n/a       n/a  3248
+tvm_tile_cts_01 (b)          CTS        37.0      0.0       9.6        n/a       n/a  3259
+tvm_tile_route_01 (GRT)      GRT        2.1       0.0       10.0       0         n/a  3261
+tvm_tile_route_01 (final)    GDS        14.1      0.0       6.1        0         0    3261
+tvm_tile_route_02 a (final)  GDS        11.5      0.0       5.3        0         0    3278
+tvm_tile_route_02 b (final)  GDS        7.4       0.0       4.7        0         0    3278
+tvm_tile_route_02 c (GRT)    GRT        3.0       0.0       8.2        0         n/a  3301
+tvm_tile_route_02 c (final)  GDS        5.9       0.0       5.8        0         0    3282
+tvm_tile_route_03 (final)    GDS        2.2       0.0       6.2        0         0    3276
+===========================  =========  ========  ========  =========  ========  ===  ==========
 
 Run (a) timed scan_en at 1 GHz in the functional mode, and run (b)
 holds it low there, as tvm_tile_place_01.rst describes. From the CTS
@@ -46,39 +46,39 @@ whose views came from its placed database, so their timing is an
 estimate. WNS, TNS and hold are at SS with placement parasitics and
 ideal clocks, and overflow is global routing's.
 
-==========================  =========  ========  ===========  ========  ========  =====  =========
-Run                         Stage      WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC    Area (um2)
-==========================  =========  ========  ===========  ========  ========  =====  =========
-tvm_top_place_01 (a)        placement  -354.1    -958,530     -76.4     n/a       n/a    9695
-tvm_top_place_01 (b)        placement  -349.4    -886,375     -76.5     0         n/a    9693
-tvm_top_place_01 (c)        placement  -391.3    -1,052,662   -113.9    0         n/a    9665
-tvm_top_place_01 (d)        placement  -210.7    -269,979     -123.0    n/a       n/a    10745
-tvm_top_place_02            placement  -169.0    -229,062     -121.0    n/a       n/a    107110
-tvm_top_place_03            placement  -14.2     -543         n/a       0         n/a    94852
-tvm_top_cts_01 (stock)      CTS        -214.3    -184,280     n/a       n/a       n/a    n/a
-tvm_top_cts_01 (own trunk)  CTS        -121.0    -43,055      9.1       n/a       n/a    96200
-tvm_top_route_01 (GRT)      GRT        -730.7    -138,320     -157.5    0         n/a    n/a
-tvm_top_route_02 (CTS)      CTS        -121.0    -43,084      9.2       n/a       n/a    96288
-tvm_top_route_02 (GRT)      GRT        -572.3    -93,692      -101.5    0         n/a    96428
-tvm_top_route_03 (place)    placement  -10.5     -27          n/a       0         n/a    94877
-tvm_top_route_03 (CTS)      CTS        -139.1    -103,746     7.5       n/a       n/a    95938
-tvm_top_route_03 (GRT)      GRT        -135.6    -83,984      -47.5     0         n/a    96037
-tvm_top_final_01            GDS        -198.9    -138,592     -44.6     0         72864  96032
-tvm_top_place_04 (a)        placement  -138.9    -102,216     n/a       0         n/a    94912
-tvm_top_place_04 (b)        placement  -196.7    -160,822     n/a       2911      n/a    95050
-tvm_top_route_04 (place)    placement  -19.2     -617         n/a       n/a       n/a    94822
-tvm_top_route_04 (CTS)      CTS        -331.1    -26,097      7.4       n/a       n/a    n/a
-tvm_top_route_04 (GRT)      GRT        -212.3    -44,949      -16.1     0         n/a    96212
-tvm_top_route_05 (place)    placement  -25.4     -25          n/a       n/a       n/a    94969
-tvm_top_route_05 (CTS)      CTS        -46.1     -6,948       9.9       n/a       n/a    96316
-tvm_top_route_05 (GRT)      GRT        -79.9     -12,841      -22.6     0         n/a    96383
-tvm_top_route_06 (place)    placement  57.3      0            n/a       n/a       n/a    n/a
-tvm_top_route_06 (CTS)      CTS        -15.4     -62          8.8       n/a       n/a    n/a
-tvm_top_route_06 (GRT)      GRT        -26.9     -493         -28.2     0         n/a    96142
-tvm_top_route_06 (route)    4 passes   n/a       n/a          n/a       n/a       3713   96142
-tvm_top_route_07 (CTS)      CTS        -0.1      -0           -17.3     n/a       n/a    n/a
-tvm_top_route_07 (GRT)      GRT        -22.5     -231         -34.6     0         n/a    96108
-==========================  =========  ========  ===========  ========  ========  =====  =========
+==========================  =========  ========  ==========  =========  ========  =====  ==========
+Run                         Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)
+==========================  =========  ========  ==========  =========  ========  =====  ==========
+tvm_top_place_01 (a)        placement  -354.1    -958,530    -76.4      n/a       n/a    9695
+tvm_top_place_01 (b)        placement  -349.4    -886,375    -76.5      0         n/a    9693
+tvm_top_place_01 (c)        placement  -391.3    -1,052,662  -113.9     0         n/a    9665
+tvm_top_place_01 (d)        placement  -210.7    -269,979    -123.0     n/a       n/a    10745
+tvm_top_place_02            placement  -169.0    -229,062    -121.0     n/a       n/a    107110
+tvm_top_place_03            placement  -14.2     -543        n/a        0         n/a    94852
+tvm_top_cts_01 (stock)      CTS        -214.3    -184,280    n/a        n/a       n/a    n/a
+tvm_top_cts_01 (own trunk)  CTS        -121.0    -43,055     9.1        n/a       n/a    96200
+tvm_top_route_01 (GRT)      GRT        -730.7    -138,320    -157.5     0         n/a    n/a
+tvm_top_route_02 (CTS)      CTS        -121.0    -43,084     9.2        n/a       n/a    96288
+tvm_top_route_02 (GRT)      GRT        -572.3    -93,692     -101.5     0         n/a    96428
+tvm_top_route_03 (place)    placement  -10.5     -27         n/a        0         n/a    94877
+tvm_top_route_03 (CTS)      CTS        -139.1    -103,746    7.5        n/a       n/a    95938
+tvm_top_route_03 (GRT)      GRT        -135.6    -83,984     -47.5      0         n/a    96037
+tvm_top_final_01            GDS        -198.9    -138,592    -44.6      0         72864  96032
+tvm_top_place_04 (a)        placement  -138.9    -102,216    n/a        0         n/a    94912
+tvm_top_place_04 (b)        placement  -196.7    -160,822    n/a        2911      n/a    95050
+tvm_top_route_04 (place)    placement  -19.2     -617        n/a        n/a       n/a    94822
+tvm_top_route_04 (CTS)      CTS        -331.1    -26,097     7.4        n/a       n/a    n/a
+tvm_top_route_04 (GRT)      GRT        -212.3    -44,949     -16.1      0         n/a    96212
+tvm_top_route_05 (place)    placement  -25.4     -25         n/a        n/a       n/a    94969
+tvm_top_route_05 (CTS)      CTS        -46.1     -6,948      9.9        n/a       n/a    96316
+tvm_top_route_05 (GRT)      GRT        -79.9     -12,841     -22.6      0         n/a    96383
+tvm_top_route_06 (place)    placement  57.3      0           n/a        n/a       n/a    n/a
+tvm_top_route_06 (CTS)      CTS        -15.4     -62         8.8        n/a       n/a    n/a
+tvm_top_route_06 (GRT)      GRT        -26.9     -493        -28.2      0         n/a    96142
+tvm_top_route_06 (route)    4 passes   n/a       n/a         n/a        n/a       3713   96142
+tvm_top_route_07 (CTS)      CTS        -0.1      -0          -17.3      n/a       n/a    n/a
+tvm_top_route_07 (GRT)      GRT        -22.5     -231        -34.6      0         n/a    96108
+==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
 intermediate one with the lookup split in two. The RTL changes that

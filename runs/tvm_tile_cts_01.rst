@@ -2,9 +2,9 @@
 .. tvm_tile_cts_01.rst: clock tree of the tile and its balance
 .. ==============================================================
 
-==========================================
+===========================================
 tvm_tile_cts_01: clock tree and leaf spread
-==========================================
+===========================================
 
 The placed tile (12 scan chains of 236 or 237 flops, WNS +68.9 ps at
 placement) was given its clock tree with ``make tile-cts``. The tree is

@@ -40,16 +40,16 @@ net (``checkConnectivity break``), so the trim moved before detailed
 routing. On global-route parasitics the offset read 16 ps, one buffer
 was removed, and the extracted spread came to 31.7 ps.
 
-=========================  ========  ========  ======
-Figure                     Run a     Run b     Unit
-=========================  ========  ========  ======
-Setup WNS, SS (final)      11.5      7.4       ps
-Hold WNS, SS / FF          24.5/5.3  24.5/4.7  ps
+=========================  ==============  ==============  ======
+Figure                     Run a           Run b           Unit
+=========================  ==============  ==============  ======
+Setup WNS, SS (final)      11.5            7.4             ps
+Hold WNS, SS / FF          24.5/5.3        24.5/4.7        ps
 Leaf spread, SS/TT/FF      48.3/41.4/37.8  31.7/29.0/27.6  ps
-Insertion mean, SS         296.8     296.7     ps
-Router markers             0         0
-Cells (final)              24,769    24,768
-=========================  ========  ========  ======
+Insertion mean, SS         296.8           296.7           ps
+Router markers             0               0
+Cells (final)              24,769          24,768
+=========================  ==============  ==============  ======
 
 Sign-off
 ========

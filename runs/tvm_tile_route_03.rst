@@ -74,23 +74,23 @@ as far from the mean as the estimate did after the tree.
 
 The figures before and after are given below (SS unless named).
 
-==================================  ================  ================
-Figure                              route_02 c        route_03
-==================================  ================  ================
-Leaf spread, SS/TT/FF (ps)          32.0/29.1/27.7    26.4/17.7/15.4
-Insertion mean, SS/TT/FF (ps)       296.4/218.3/174.8 292.6/215.1/171.8
-Setup WNS, SS (ps)                  5.9               2.2
-Hold WNS, SS/TT/FF (ps)             25.4/14.4/5.8     22.9/12.2/6.2
-Port skew, sign-off (ps)            19.8              12.5
-Clock slew, sign-off (ps)           38.6              40.3
-Clock delay buffers                 67                74
-Hold buffers, tree / route          1,803 / 48        1,614 / 104
-Router markers                      0                 0
-Cells (final)                       24,785            24,650
-Cell area (um2)                     3,281.9           3,275.8
-Power, TT (mW)                      1.151             1.169
-IR drop (%)                         0.244             0.210
-==================================  ================  ================
+==================================  =================  =================
+Figure                              route_02 c         route_03
+==================================  =================  =================
+Leaf spread, SS/TT/FF (ps)          32.0/29.1/27.7     26.4/17.7/15.4
+Insertion mean, SS/TT/FF (ps)       296.4/218.3/174.8  292.6/215.1/171.8
+Setup WNS, SS (ps)                  5.9                2.2
+Hold WNS, SS/TT/FF (ps)             25.4/14.4/5.8      22.9/12.2/6.2
+Port skew, sign-off (ps)            19.8               12.5
+Clock slew, sign-off (ps)           38.6               40.3
+Clock delay buffers                 67                 74
+Hold buffers, tree / route          1,803 / 48         1,614 / 104
+Router markers                      0                  0
+Cells (final)                       24,785             24,650
+Cell area (um2)                     3,281.9            3,275.8
+Power, TT (mW)                      1.151              1.169
+IR drop (%)                         0.244              0.210
+==================================  =================  =================
 
 Sign-off
 ========

@@ -2,9 +2,9 @@
 .. tvm_top_cts_01.rst: clock trees of the top
 .. ==============================================================
 
-=====================================
+======================================
 tvm_top_cts_01: clock trees of the top
-=====================================
+======================================
 
 The placement of tvm_top_place_03 was given its clock trees with
 ``make top-cts TOP_THREADS=8``. Four versions of flow/tvm_top/cts.tcl were
@@ -42,16 +42,16 @@ net got 5 delay buffers ahead of the register trees, after the first
 attempt had delayed only the gates' tree and left the ungated registers
 85 ps early.
 
-=================================  ==========  ==========  ===========
-Figure                             Stock       Own trunk   After repair
-=================================  ==========  ==========  ===========
-Top registers, mean (ps)           829.0       769.0       725.6
-Tiles' registers, mean (ps)        827.4       772.0       774.7
-Top registers, spread (ps)         about 500   164.4       n/a
-Setup WNS, SS (ps)                 -214.3      -182.4      -121.0
-Setup TNS, SS (ns)                 -184.3      -60.8       -43.1
+=================================  ==========  =============  ============
+Figure                             Stock       Own trunk      After repair
+=================================  ==========  =============  ============
+Top registers, mean (ps)           829.0       769.0          725.6
+Tiles' registers, mean (ps)        827.4       772.0          774.7
+Top registers, spread (ps)         about 500   164.4          n/a
+Setup WNS, SS (ps)                 -214.3      -182.4         -121.0
+Setup TNS, SS (ns)                 -184.3      -60.8          -43.1
 Hold WNS, SS / FF (ps)             n/a         -112.8/-107.3  +9.6/+9.1
-=================================  ==========  ==========  ===========
+=================================  ==========  =============  ============
 
 Repair
 ======

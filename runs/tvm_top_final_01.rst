@@ -82,18 +82,18 @@ ran. Its figures are in runs/signoff.csv.
 Project checks
 ==============
 
-============================  ============================  =======
-Check                         Figure                        Verdict
-============================  ============================  =======
-check-outline                 ratio 2.000, channels 6.05 um pass
-check-slvt                    15.9% tile, 20.4% top, 16.6%  pass
-check-scan-shift-top          208 of 208 chains, 290 flops  pass
-check-flat-timing, func SS    setup -198.9, hold -21.1 ps   fail
-check-flat-timing, func FF    setup +78.0, hold -62.9 ps    fail
-check-flat-timing, shift      hold -21.1 (SS), -62.9 (FF)   fail
-check-skew                    137.9 ps SS, 74.5 ps FF       fail
-check-idle-power              12.70% (11.59 / 91.27 mW)     pass
-============================  ============================  =======
+============================  =============================  =======
+Check                         Figure                         Verdict
+============================  =============================  =======
+check-outline                 ratio 2.000, channels 6.05 um  pass
+check-slvt                    15.9% tile, 20.4% top, 16.6%   pass
+check-scan-shift-top          208 of 208 chains, 290 flops   pass
+check-flat-timing, func SS    setup -198.9, hold -21.1 ps    fail
+check-flat-timing, func FF    setup +78.0, hold -62.9 ps     fail
+check-flat-timing, shift      hold -21.1 (SS), -62.9 (FF)    fail
+check-skew                    137.9 ps SS, 74.5 ps FF        fail
+check-idle-power              12.70% (11.59 / 91.27 mW)      pass
+============================  =============================  =======
 
 The first flat timing run could not judge: it counted the 66 unread
 input ports as loaded drivers without parasitics, because get_fanout

@@ -2,9 +2,9 @@
 .. tvm_top_place_04.rst: placement density of the top's spine
 .. ==============================================================
 
-=====================================================
+======================================================
 tvm_top_place_04: where the router's markers come from
-=====================================================
+======================================================
 
 Cause
 =====

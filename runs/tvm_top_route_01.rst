@@ -2,9 +2,9 @@
 .. tvm_top_route_01.rst: first global route of the top
 .. ==============================================================
 
-=============================================
+==============================================
 tvm_top_route_01: top at global route, stopped
-=============================================
+==============================================
 
 The clock trees of tvm_top_cts_01 were globally routed with
 ``make top-route TOP_THREADS=12``. Detailed routing was not started: the

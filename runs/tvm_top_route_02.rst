@@ -64,18 +64,18 @@ to 602.6 ps, and one at the roots:
     clock_balance: top registers at 886.0 ps (spread 218.3), tiles' registers at 907.1 ps (spread 8.4)
     grt: balanced, top registers at 903.3 ps (spread 218.3), tiles' registers at 907.1 ps (spread 8.4)
 
-=============================  ===========  ===========
-Figure at global route         route_01     route_02
-=============================  ===========  ===========
-Top registers, mean (ps)       903.3        903.3
-Tiles' registers, mean (ps)    842.4        907.1
-Tile taps (ps)                 478 to 571   balanced
-Setup WNS, SS (ps)             -730.7       -572.3
-Setup TNS, SS (ns)             -138.3       -93.7
-Setup WNS, FF (ps)             n/a          -225.3
-Hold WNS, SS / FF (ps)         -94.9/-157.5 -65.4/-101.5
-Overflow                       0            0
-=============================  ===========  ===========
+=============================  ============  ============
+Figure at global route         route_01      route_02
+=============================  ============  ============
+Top registers, mean (ps)       903.3         903.3
+Tiles' registers, mean (ps)    842.4         907.1
+Tile taps (ps)                 478 to 571    balanced
+Setup WNS, SS (ps)             -730.7        -572.3
+Setup TNS, SS (ns)             -138.3        -93.7
+Setup WNS, FF (ps)             n/a           -225.3
+Hold WNS, SS / FF (ps)         -94.9/-157.5  -65.4/-101.5
+Overflow                       0             0
+=============================  ============  ============
 
 Repair buffered 470 nets (606 buffers) and brought setup from -164.6 to
 -125.0 ps on the balanced routes. The full global route after repair

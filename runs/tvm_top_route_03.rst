@@ -39,23 +39,23 @@ Result
 
 Placement gave WNS -10.5 ps and TNS -26.9 ps at SS with ideal clocks.
 
-=====================================  ===========  ===========
-Figure                                 route_02     route_03
-=====================================  ===========  ===========
-Hold endpoints after the tree          6,354        1,865
-Hold buffers after the tree            11,027       5,432
-Setup WNS after the tree, SS (ps)      -121.0       -139.1
-Hold WNS after the tree, SS / FF (ps)  +9.6/+9.2    +7.5/+9.9
-Top registers at global route (ps)     903.3        782.3
-Tiles' registers at global route (ps)  907.1        775.6
-Setup WNS at global route, SS (ps)     -572.3       -135.6
-Setup TNS at global route, SS (ns)     -93.7        -84.0
-Setup WNS at global route, FF (ps)     -225.3       +15.4
-Hold WNS at global route, SS / FF (ps) -65.4/-101.5 -20.6/-47.5
-Hold TNS at global route, FF (ns)      -47.1        -6.5
-Design area (um2, utilization)         96,428 (70%) 96,037 (70%)
-Overflow after repair                  0            0
-=====================================  ===========  ===========
+======================================  ============  ============
+Figure                                  route_02      route_03
+======================================  ============  ============
+Hold endpoints after the tree           6,354         1,865
+Hold buffers after the tree             11,027        5,432
+Setup WNS after the tree, SS (ps)       -121.0        -139.1
+Hold WNS after the tree, SS / FF (ps)   +9.6/+9.2     +7.5/+9.9
+Top registers at global route (ps)      903.3         782.3
+Tiles' registers at global route (ps)   907.1         775.6
+Setup WNS at global route, SS (ps)      -572.3        -135.6
+Setup TNS at global route, SS (ns)      -93.7         -84.0
+Setup WNS at global route, FF (ps)      -225.3        +15.4
+Hold WNS at global route, SS / FF (ps)  -65.4/-101.5  -20.6/-47.5
+Hold TNS at global route, FF (ns)       -47.1         -6.5
+Design area (um2, utilization)          96,428 (70%)  96,037 (70%)
+Overflow after repair                   0             0
+======================================  ============  ============
 
 The clock balance at global route added 7 delay buffers to the taps,
 which had ranged from 451.2 to 500.2 ps. The top registers' spread is

@@ -2,9 +2,9 @@
 .. tvm_top_route_05.rst: top with M8, reset bound and broad repair
 .. ==============================================================
 
-=====================================================================
+=======================================================================
 tvm_top_route_05: M8 for signals, the reset bound, repair of every path
-=====================================================================
+=======================================================================
 
 The top was rebuilt from synthesis to global route with
 ``make top-final TOP_THREADS=12`` on commit 0d29257, and the repair at

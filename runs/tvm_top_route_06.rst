@@ -30,24 +30,24 @@ Figures
 The table compares the two runs stage by stage at SS, with hold as the
 worse of SS and FF after the tree and at global route.
 
-=================================  ============  ============
-Figure                             route_05      route_06
-                                   (0.40)        (0.55)
-=================================  ============  ============
-Placement WNS / TNS (ps)           -25.4 / -25   +57.3 / 0
-Tree only, WNS (ps)                -239.0        -84.9
-After the tree, WNS / TNS (ps)     -46.1 / -6.9k -15.4 / -62
-After the tree, hold SS / FF (ps)  +13.0 / +9.9  +16.2 / +8.8
-Hold buffers after the tree        1,302         790
-Global route, wirelength (um)      1,617,593     1,454,788
-Global route, overflow             0             0
-Global route, WNS / TNS (ps)       -79.9 / -12.8k -26.9 / -493
-Global route, hold SS / FF (ps)    -22.6 / -11.3 -15.0 / -28.2
-Top registers at global route      778.1 (39.0)  779.4 (49.6)
+=================================  ==============  ==============
+Figure                             route_05        route_06
+                                   (0.40)          (0.55)
+=================================  ==============  ==============
+Placement WNS / TNS (ps)           -25.4 / -25     +57.3 / 0
+Tree only, WNS (ps)                -239.0          -84.9
+After the tree, WNS / TNS (ps)     -46.1 / -6.9k   -15.4 / -62
+After the tree, hold SS / FF (ps)  +13.0 / +9.9    +16.2 / +8.8
+Hold buffers after the tree        1,302           790
+Global route, wirelength (um)      1,617,593       1,454,788
+Global route, overflow             0               0
+Global route, WNS / TNS (ps)       -79.9 / -12.8k  -26.9 / -493
+Global route, hold SS / FF (ps)    -22.6 / -11.3   -15.0 / -28.2
+Top registers at global route      778.1 (39.0)    779.4 (49.6)
 (mean and spread, ps)
-Tiles' registers at global route   780.1 (16.7)  790.2 (14.2)
-SLVT cells after placement         11,905        9,472
-=================================  ============  ============
+Tiles' registers at global route   780.1 (16.7)    790.2 (14.2)
+SLVT cells after placement         11,905          9,472
+=================================  ==============  ==============
 
 Global routing used M2 38.0%, M4 39.8%, M6 30.1% and M8 6.8% of their
 tracks, and needed 8 extra iterations (3 min 20 s). Setup at global
@@ -92,7 +92,7 @@ The peak is 91 markers in a 2 um bin at (133.0, 81.0) um.
    with VDD or VSS 315
 
 Ten of the twenty nets most often named are the root nets of clock-gate
-copies at station 2 (clknet_0_..._station_2_1_gclk, 20 to 41 markers
+copies at station 2 (``clknet_0_..._station_2_1_gclk``, 20 to 41 markers
 each), which the tree builder gives a non-default rule (CTS_NDR_*), and
 the clock nets are named in 1,116 markers. The 595 markers on M8 are
 mostly shorts and minimum steps between signal nets.
@@ -137,6 +137,45 @@ BUFx12f, 53.5, 95.6 and 65.5 ps on the longer segments), and its data
 nets in the intake's stretch carry 18 to 21 fF, so that an AO221x2
 takes 182.5 ps. The extracted clock feed and the detours of the
 unfinished route, not the placement estimate, set this figure.
+
+Second ECO trial: tile taps and setup repair
+============================================
+
+The ECO stage of commit ab377fb ran on the same database in the same
+way (three threads, 30.6 min). It trims the tile tree's taps as it
+trims the branches, and repairs setup on the extracted parasitics
+before hold, with threshold swaps, larger cells and pin swaps only,
+which leave every routed net in place. At SS unless noted:
+
+====================================  ==============  ==============  ==============
+Figure                                Before          After trim      After setup
+                                                                      and hold
+                                                                      repair
+====================================  ==============  ==============  ==============
+Setup WNS (ps)                        -121.4          -140.9          -15.2
+Setup TNS (ps)                        -10,669         -16,654.7       -22.5
+Setup endpoints failing               562             701             5
+Hold WNS SS / FF (ps)                 -32.6 / -36.3   -40.3 / -37.3   +10.5 / +10.0
+Tile taps' means (ps)                 526.0-587.9     571.0-571.6     n/a
+Tiles' registers' spread (ps)         62.6            1.2             n/a
+====================================  ==============  ==============  ==============
+
+The setup repair resized 676 cells (409 threshold swaps, 267 larger
+cells) and swapped the pins of 79, and the hold repair then added 230
+buffers with setup held. The figures after the repair are on the
+extracted parasitics of nets whose drivers changed size; the extraction
+after the ECO's own route gives the figures that count.
+
+The worst path after the trim is read with its clock in full
+(``5_3_eco_setup_trimmed_setup.rpt``). The clock feed from the west pin
+is common to launch and capture, and the reconvergence credit (27.4 ps)
+takes back its derate, so the feed does not set this figure, as the
+first trial read it. The data path does: from the clock-to-output of
+u_xbar.bus_valid[0][3] at 950.0 ps to g_tile[1] in_data[119] at
+1772.1 ps it takes 822 ps, through an INVx1 and an AND5x1 driving 21.3
+and 18.7 fF at 236 and 215 ps slew, three placement buffers of the
+select's fanout tree (22, 27 and 28 loads) and an AO221x2 driving
+18.3 fF. Those drivers are what the repair resized.
 
 Open
 ====
@@ -198,17 +237,17 @@ the top and tile register spreads after each round under both the
 placement estimate (Steiner wires, the clock RC of M5) and the
 global-route estimate. None was kept.
 
-================================  =====================  =====================
-Balance                           Top spread, rounds     Top spread, global
-                                  1 to 4 (ps)            route after round 4
-================================  =====================  =====================
-Latest branch, global-route       47.6, 49.6, 66.4, n/a  n/a (stopped)
+================================  ======================  =====================
+Balance                           Top spread, rounds      Top spread, global
+                                  1 to 4 (ps)             route after round 4
+================================  ======================  =====================
+Latest branch, global-route       47.6, 49.6, 66.4, n/a   n/a (stopped)
 estimate (the flow's)
-Latest branch, placement          42.3, 38.7, 38.9, 51.4 108.7 (tiles 70.7)
+Latest branch, placement          42.3, 38.7, 38.9, 51.4  108.7 (tiles 70.7)
 estimate
-Median branch within 0.75 of a    51.8, 51.8, 51.8       79.1 (tiles 29.4)
+Median branch within 0.75 of a    51.8, 51.8, 51.8        79.1 (tiles 29.4)
 step, placement estimate
-================================  =====================  =====================
+================================  ======================  =====================
 
 Aligned to the latest branch, each round moves the branches that
 rounding puts one step off, and the spread swings by about a step from

@@ -2,9 +2,9 @@
 .. tvm_top_route_07.rst: clock gate pieces merged by distance
 .. ==============================================================
 
-===================================================
+======================================================
 tvm_top_route_07: clock gate pieces merged by distance
-===================================================
+======================================================
 
 Cause
 =====
