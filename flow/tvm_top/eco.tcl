@@ -78,16 +78,53 @@ proc write_summary {file before repaired after counts} {
     close $summary
 }
 
+# Size, and the pin shapes and obstructions on routing and cut
+# layers, of a master. The threshold twins of one ASAP7 cell share
+# them and differ only in their implant layers, so a swap between
+# twins leaves the cell's routed wires valid.
+proc master_layout {name} {
+    global layouts
+    if {![info exists layouts($name)]} {
+        set master [[ord::get_db] findMaster $name]
+        set boxes  {}
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] ni {ROUTING CUT}} continue
+            lappend boxes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend boxes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set layouts($name) [list [$master getWidth] [$master getHeight] [lsort $boxes]]
+    }
+    return $layouts($name)
+}
+
+# A cell is unchanged for the router when it keeps its place and its
+# master or a twin of the same layout.
+proc routed_as_before {inst} {
+    global cell_before
+    set name [$inst getName]
+    if {![info exists cell_before($name)]} {
+        return 0
+    }
+    lassign $cell_before($name) master x y
+    set now [[$inst getMaster] getName]
+    return [expr {[list $x $y] eq [$inst getLocation] && ($master eq $now || [master_layout $master] eq [master_layout $now])}]
+}
+
 # Only the new and changed cells are legalised, so that the routed
 # cells keep their pin access. A chain buffer that the clock trim
 # removed and made again keeps its name and master but not its place.
 proc legalise_changed {} {
-    global cell_before
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![info exists cell_before($name)]} continue
-        if {$cell_before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[routed_as_before $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -208,16 +245,20 @@ legalise_changed
 
 set added   {}
 set resized 0
+set twins   0
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set cell [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {![info exists cell_before($name)]} {
         lappend added $inst
-    } elseif {$cell_before($name) ne $cell} {
-        incr resized
-    } else {
+    } elseif {$cell_before($name) eq $cell} {
         continue
+    } elseif {[routed_as_before $inst]} {
+        incr twins
+        continue
+    } else {
+        incr resized
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -259,7 +300,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "eco: [llength $added] cells added, $resized changed, [dict size $touched] nets touched, $rerouted nets to route"
+puts "eco: [llength $added] cells added, $resized changed, $twins swapped to a twin of the same layout, [dict size $touched] nets touched, $rerouted nets to route"
 
 set buffers [open ${eco}_buffers.txt w]
 set dbu [$block getDbUnitsPerMicron]
@@ -273,7 +314,7 @@ close $buffers
 global_route -end_incremental -congestion_report_file ${eco}_congestion.rpt
 
 set counts [dict create hold_margin_ps $::env(HOLD_MARGIN_PS) clock_trim_cells $clock_trimmed \
-    cells_added [llength $added] cells_changed $resized nets_rerouted $rerouted]
+    cells_added [llength $added] cells_changed $resized cells_twin_swapped $twins nets_rerouted $rerouted]
 
 # A trial stops here, with the figures of the repair on estimated
 # parasitics and no database.
