@@ -78,6 +78,7 @@ tvm_top_route_06 (GRT)      GRT        -26.9     -493        -28.2      0       
 tvm_top_route_06 (route)    4 passes   n/a       n/a         n/a        n/a       3713   96142
 tvm_top_route_07 (CTS)      CTS        -0.1      -0          -17.3      n/a       n/a    n/a
 tvm_top_route_07 (GRT)      GRT        -22.5     -231        -34.6      0         n/a    96108
+tvm_top_route_07 (route)    9 iter.    n/a       n/a         n/a        n/a       723    96108
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -106,5 +107,6 @@ tvm_top_route_05.rst routes signals on M8 as well, sets the reset pins'
 input delays against the ideal edge and repairs every violating path
 once after the tree and at global route. tvm_top_route_06.rst is the same flow at
 placement density 0.55. tvm_top_route_07.rst keeps route_06's placement
-and merges a clock gate's small pieces only within 40 um. The placement trials of tvm_top_place_05.rst changed
+and merges a clock gate's small pieces only within 40 um; its detailed
+route was stopped after nine router iterations. The placement trials of tvm_top_place_05.rst changed
 nothing in the flow and have no rows.

@@ -74,3 +74,38 @@ unchanged. Global routing of this run's tree-stage database with 0.65,
 0.50, 0.40 and 0.15 on M2, M3, M4 and above overflows on 783 edges
 (644 for tvm_top_route_06), 333 of them in the spine and most of the
 rest over the tiles beside it, all but 112 between x = 80 and 240 um.
+
+Detailed route
+==============
+
+``make top-route TOP_THREADS=12`` (flow of commit 313539e) routed the
+global-route database of the build in one call of the router with its
+usual 64 iterations. The markers after each iteration are given below.
+
+=========  =======  =======
+Iteration  Markers  Minutes
+=========  =======  =======
+0          55,261   38.9
+1          18,247   50.2
+2          16,628   39.5
+3          3,487    37.5
+4          1,828    22.9
+5          1,302    18.3
+6          1,053    15.8
+7          825      17.2
+8          723      16.4
+=========  =======  =======
+
+The run was stopped in iteration 9 (641 markers at 70%) after 4 h 34 min,
+because the markers fell by only 12 to 22% an iteration from the sixth
+on, so a clean route was hours away and the session could not have
+carried it to the ECO. The router keeps its state in memory and writes
+nothing until it ends, so the run left no database.
+
+The route stage now runs the router in chunks (iterations 0 to
+ROUTE_CHUNK_END_ITER = 3 each) and keeps a database after each, so that
+a route can resume in a later session. A chunk on a routed database
+keeps its wires: on the tile's global route, a first chunk of
+iterations 0 to 2 left 11,868, 2,854 and 2,362 markers (as in the
+tile's own route), and a second chunk from that database started at
+2,648 after its iteration 0 where the first had 11,868 (twelve threads).

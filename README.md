@@ -32,10 +32,21 @@ The flow of commit b3372e9 takes the top to global route with setup
 within the route stage's floor (tvm_top_route_07): -22.5 ps at SS with
 TNS -0.23 ns, no overflow, hold -34.6 ps at SS and -29.2 ps at FF for
 the hold ECO, and the top registers' clock spread at 30.7 ps. Its
-detailed routing is the next step, and the router is the stage that
-has not yet finished: on the same placement (tvm_top_route_06) it left 54,824, 19,212, 17,702
-and 3,713 markers after its first four passes, which took 3 h 38 min on
-twelve threads.
+detailed route is the stage that has not yet finished: in one call of
+the router it reached 723 markers after nine iterations in 4 h 34 min
+on twelve threads, falling by 12 to 22% an iteration, and was stopped
+(`runs/tvm_top_route_07.rst`). The route stage now works in chunks of
+router iterations and keeps a database after each, so that a route can
+span working sessions.
+
+The post-route ECO (`make top-eco`) now trims the tile tree's taps as
+well as the register tree's branches and roots, and repairs setup on
+the extracted parasitics by threshold swaps, sizing and pin swaps
+before it repairs hold. On the extracted four-pass route of
+tvm_top_route_06 (trial, no ECO route) this took setup at SS from
+-140.9 ps after the trim to -15.2 ps (TNS -22.5 ps), hold to +10.5 /
++10.0 ps at SS / FF and the tiles' registers to a 1.2 ps spread
+(`runs/tvm_top_route_06.rst`, commit 430ac09).
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
@@ -59,7 +70,8 @@ open are in `signoff/pending` or in the list that follows.
 | Top, hold at SS / FF, global route | 0 ps | -34.6 / -29.2 ps (before the hold ECO) | tvm_top_route_07, b3372e9 | open |
 | Top, global-route overflow | none | 0 | tvm_top_route_07, b3372e9 | met |
 | Top, extracted, func SS / FF | 1.0 GHz, hold 0 | setup -198.9 ps; hold -50.6 ps at FF | tvm_top_final_01, 6492165 | open |
-| Top, detailed routing | no markers | 3,713 after four passes (3 h 38 min) | tvm_top_route_06, 8e263e7 | open |
+| Top, detailed routing | no markers | 723 after nine iterations (4 h 34 min), stopped | tvm_top_route_07, 313539e | open |
+| Top, setup after the ECO, extracted | 0 ps | -15.2 ps, TNS -22.5 ps (before the ECO route) | trial on tvm_top_route_06, ab377fb | open |
 | Top registers' clock spread | 30 ps share of 100 ps | 30.7 ps at global route | tvm_top_route_07, b3372e9 | open |
 | Core skew, tile and top port registers | 100 ps | 137.9 ps SS, 74.5 ps FF | tvm_top_final_01 (`make check-skew`) | open |
 | Top static IR drop | 2.5% | 9.99% VDD, 14.70% VSS; 1.16% / 1.55% estimated on the grid of commit 037dfb3 | tvm_top_final_01; estimate in `doc/design_review.rst` R2-4 | open |
@@ -85,33 +97,37 @@ checks.
 
 Open:
 
-- Detailed routing of the top. On the placement of tvm_top_route_06
-  the router left 3,713 markers after four passes (3 h 38 min), so a
-  complete route takes longer than a working session. The markers lie in the intake's stretch of the spine
-  (`runs/tvm_top_route_06_markers.png`). Raising the placer's
-  routability target, padding cells near overflow, a payload region,
-  density 0.45 and a coarser M5 grid were tried and none was kept
-  (`runs/tvm_top_place_05.rst`). Global routing with 0.65 / 0.50 /
-  0.40 / 0.15 on M2 / M3 / M4 / above overflows where the router fails,
-  and is the predictor for the next placement. The hold ECO
-  (`make top-eco`) and sign-off of a routed top follow.
+- Detailed routing of the top. In one call the router reached 723
+  markers after nine iterations (4 h 34 min) on the placement of
+  tvm_top_route_06 with the tree of tvm_top_route_07, and the markers lie
+  in the intake's stretch of the spine (`runs/tvm_top_route_06_markers.png`).
+  Raising the placer's routability target, padding cells near overflow,
+  a payload region, density 0.45 and a coarser M5 grid were tried and
+  none was kept (`runs/tvm_top_place_05.rst`). Global routing with 0.65 /
+  0.50 / 0.40 / 0.15 on M2 / M3 / M4 / above overflows where the router
+  fails, and is the predictor for the next placement. The route stage
+  now keeps a database after each chunk of router iterations; the hold
+  and setup ECO (`make top-eco`) and sign-off of a routed top follow.
 - The top registers' clock spread, 30.7 ps at global route against
-  the 30 ps share (tvm_top_route_07, from 49.6 ps). The ECO now trims
-  every branch and both roots on extracted parasitics in steps of a
-  few ps. On the extracted four-pass route of tvm_top_route_06 it
-  brought the branch means from 820.3-865.7 ps to within 3 ps and the
-  top spread from 70.0 to 41.1 ps (the rest is the branch that
-  tvm_top_route_07 fixes), while the tile tree's taps, which it does not
-  set, spread the tiles' registers over 62.6 ps.
-- Setup on extracted parasitics: -121.4 ps on that four-pass route,
-  against -26.9 ps at its global route, led by the clock feed from the
-  west pin (238 ps extracted) and the intake's detoured nets
-  (`runs/tvm_top_route_06.rst`).
+  the 30 ps share (tvm_top_route_07, from 49.6 ps). The ECO trims every
+  branch, every tile tap and both roots on extracted parasitics. On the
+  extracted four-pass route of tvm_top_route_06 it brought the branch
+  means to within 3 ps and the tiles' registers to a 1.2 ps spread, and
+  the top spread to 41.1 ps, the rest being the branch that
+  tvm_top_route_07 fixes.
+- Setup on extracted parasitics: -121.4 ps on that four-pass route
+  against -26.9 ps at its global route, set by the data paths from the
+  crossbar's bus registers to the tiles' inputs through the intake's
+  detoured nets. The ECO's setup repair took it to -15.2 ps before its
+  own route; the figure after the ECO route is open.
 - The top's IR drop, slew, clock slew, port skew and core skew, which
   are judged only on a routed top. The grid of commit 037dfb3 is
   estimated at 1.55% VSS and 1.16% VDD, and 2.01% / 1.85% under review
   case R2-4.
 - `make signoff` has not yet run as one command from a clean checkout.
+  From an empty build/ it needs the top's detailed route, which has
+  taken more than four hours on its own, so a clean run spans more than
+  one working session and relies on the route stage's kept chunks.
 - Hold inside the tile is thin at FF (+6.2 ps), and the top's flat
   timing has not yet been run against the new views.
 - The top's mutant figure (26 of 30) is exactly the bar; the four
@@ -141,8 +157,11 @@ through placement with its floorplan check, and the early constraint
 checks of both levels, with coverage. Each flow stage has its own
 target (`make tile-synth` to `make tile-views`, `make top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`,
-`top-eco` (hold repair on the routed database) and `top-final`), writes its own database under `build/`, and reruns only
-when the content of its inputs changes. `make top-marker-map
+`top-eco` (clock trim, setup and hold repair on the routed database)
+and `top-final`), writes its own database under `build/`, and reruns
+only when the content of its inputs changes. `make top-route` routes in
+chunks of router iterations and, when it is stopped and run again on
+the same inputs, resumes from the database of its last chunk. `make top-marker-map
 TOP_MARKER_RUN=name` draws the detailed router's markers over the die.
 `make signoff-tile` and `make signoff-top` run each level's sign-off. `make signoff` rebuilds
 both levels from RTL to GDS with their hand-off views, runs both
