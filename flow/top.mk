@@ -149,16 +149,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt_repair.hash | $(TOP_RESULTS)/5_1_b
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
-# Each run of route.tcl routes one chunk and keeps its database, so a
-# stopped stage resumes from the last chunk of the same stamp.
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $@
-	for run in $$(seq 1 100); do \
-	  test -s $@ && break; \
-	  chunk=$$(awk '/^chunk/ { print $$2 + 1 }' $(TOP_RESULTS)/5_2_route_part.txt 2>/dev/null); \
-	  $(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/route.tcl RUN_LOG_NAME_STEM=5_route_$${chunk:-1} \
-	    ROUTE_STAMP=$$(cat $<) || exit 1; \
-	done
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/route.tcl RUN_LOG_NAME_STEM=5_route
 	test -s $@
 
 # Hold is repaired on the routed database with extracted parasitics,

@@ -102,10 +102,14 @@ on, so a clean route was hours away and the session could not have
 carried it to the ECO. The router keeps its state in memory and writes
 nothing until it ends, so the run left no database.
 
-The route stage now runs the router in chunks (iterations 0 to
-ROUTE_CHUNK_END_ITER = 3 each) and keeps a database after each, so that
-a route can resume in a later session. A chunk on a routed database
-keeps its wires: on the tile's global route, a first chunk of
-iterations 0 to 2 left 11,868, 2,854 and 2,362 markers (as in the
-tile's own route), and a second chunk from that database started at
-2,648 after its iteration 0 where the first had 11,868 (twelve threads).
+A route in chunks, each a call of the router kept as a database, was
+tried on the tile's global route (twelve threads) and not kept. A first
+call of iterations 0 to 2 left 11,868, 2,854 and 2,362 markers, as the
+tile's own route did. A second call on that database kept its wires but
+restarted the router's schedule: its iterations 0, 1 and 2 left 2,648
+markers each (about 4 min each), and a third call again stayed at 2,648
+through iterations 0 to 2 before its iteration 3 took the markers to
+111 (57 in the tile's own route). A resumed call therefore repeats the
+early iterations without gain, and on the top those took 2 h 9 min in
+its first call, so chunks shorter than a whole route cost more than they
+save.

@@ -158,13 +158,6 @@ export ROUTE_SLACK_FLOOR_PS    = -30
 
 export DETAILED_ROUTE_END_ITER = 64
 
-# One call of the router took 4 h 34 min to reach 723 markers
-# (tvm_top_route_07), so the route runs in chunks of four iterations,
-# each kept as a database. Iteration 3 was the one that took the
-# markers from 16,628 to 3,487 there, so each chunk ends with it.
-export ROUTE_CHUNK_END_ITER    = 3
-export ROUTE_CHUNKS            = 16
-
 # ==============================================================
 # Post-route ECO
 # ==============================================================

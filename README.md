@@ -35,9 +35,9 @@ the hold ECO, and the top registers' clock spread at 30.7 ps. Its
 detailed route is the stage that has not yet finished: in one call of
 the router it reached 723 markers after nine iterations in 4 h 34 min
 on twelve threads, falling by 12 to 22% an iteration, and was stopped
-(`runs/tvm_top_route_07.rst`). The route stage now works in chunks of
-router iterations and keeps a database after each, so that a route can
-span working sessions.
+(`runs/tvm_top_route_07.rst`). A route resumed from a kept database
+restarts the router's schedule and repeats its early iterations without
+gain (tried on the tile), so the stage stays one call of the router.
 
 The post-route ECO (`make top-eco`) now trims the tile tree's taps as
 well as the register tree's branches and roots, and repairs setup on
@@ -105,9 +105,8 @@ Open:
   a payload region, density 0.45 and a coarser M5 grid were tried and
   none was kept (`runs/tvm_top_place_05.rst`). Global routing with 0.65 /
   0.50 / 0.40 / 0.15 on M2 / M3 / M4 / above overflows where the router
-  fails, and is the predictor for the next placement. The route stage
-  now keeps a database after each chunk of router iterations; the hold
-  and setup ECO (`make top-eco`) and sign-off of a routed top follow.
+  fails, and is the predictor for the next placement. The hold and
+  setup ECO (`make top-eco`) and sign-off of a routed top follow.
 - The top registers' clock spread, 30.7 ps at global route against
   the 30 ps share (tvm_top_route_07, from 49.6 ps). The ECO trims every
   branch, every tile tap and both roots on extracted parasitics. On the
@@ -126,8 +125,8 @@ Open:
   case R2-4.
 - `make signoff` has not yet run as one command from a clean checkout.
   From an empty build/ it needs the top's detailed route, which has
-  taken more than four hours on its own, so a clean run spans more than
-  one working session and relies on the route stage's kept chunks.
+  taken more than four and a half hours on its own without finishing,
+  so a clean run does not yet fit in one working session.
 - Hold inside the tile is thin at FF (+6.2 ps), and the top's flat
   timing has not yet been run against the new views.
 - The top's mutant figure (26 of 30) is exactly the bar; the four
@@ -159,9 +158,7 @@ target (`make tile-synth` to `make tile-views`, `make top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`,
 `top-eco` (clock trim, setup and hold repair on the routed database)
 and `top-final`), writes its own database under `build/`, and reruns
-only when the content of its inputs changes. `make top-route` routes in
-chunks of router iterations and, when it is stopped and run again on
-the same inputs, resumes from the database of its last chunk. `make top-marker-map
+only when the content of its inputs changes. `make top-marker-map
 TOP_MARKER_RUN=name` draws the detailed router's markers over the die.
 `make signoff-tile` and `make signoff-top` run each level's sign-off. `make signoff` rebuilds
 both levels from RTL to GDS with their hand-off views, runs both
