@@ -3,6 +3,10 @@
 # ==============================================================
 # Sourced after clock_balance.tcl, whose chains it lengthens and
 # shortens. The ECO stage calls it on extracted parasitics.
+# clock_balance.tcl still holds an earlier copy of these procedures,
+# which the definitions here replace. It is kept until the top is next
+# built from the tree stage, because that file is an input of the
+# tree and global-route stages of the routed build.
 
 # ==============================================================
 # Fine trim
