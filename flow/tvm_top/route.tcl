@@ -106,6 +106,9 @@ if {!$finished && $markers != [drt::detailed_route_num_drvs]} {
 }
 set summary [open $reports/5_route_summary.txt w]
 puts $summary [format "router_markers     %d" $markers]
+if {[info exists ::route_access_retries]} {
+    puts $summary [format "access_retries     %d" $::route_access_retries]
+}
 close $summary
 puts "route: $markers router markers left"
 

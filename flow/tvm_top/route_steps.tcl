@@ -51,10 +51,47 @@ proc route_pass_args {pass} {
 # the schedule, stopping when no marker is left. The router's options
 # are given as arguments (without -single_step_dr). Returns the number
 # of passes run after the incremental one.
+# On a database with wires the pin access step can leave a pin
+# without an access point, and the incremental pass then stops with
+# DRT-1231 (seen on the top after pass 10, on three SE pins in the
+# intake). The router's single steps write nothing to the database
+# before drt::step_end, so the wires of each such pin's net are
+# removed and the router starts again from the same database; the
+# incremental pass routes those nets anew.
 proc route_in_steps {first_pass last_pass args} {
-    detailed_route {*}$args -single_step_dr
-    drt::step_dr 7 0 3 8 0 8 0.950 3 1
-    puts "route: incremental pass, [drt::detailed_route_num_drvs] markers"
+    set block [ord::get_db_block]
+    set ::route_access_retries 0
+    while {1} {
+        detailed_route {*}$args -single_step_dr
+        if {![catch {tee -variable step_log {drt::step_dr 7 0 3 8 0 8 0.950 3 1}} message]} break
+        set pins [lsort -unique [lmap {line name} \
+            [regexp -all -inline -line {Pin (\S+) does not have access point} "$step_log\n$message"] {set name}]]
+        if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $::route_access_retries >= 4} {
+            error "route: incremental pass stopped ($message) after $::route_access_retries access retries"
+        }
+        set cleared 0
+        foreach name $pins {
+            if {[string match PIN/* $name]} {
+                set term [$block findBTerm [string range $name 4 end]]
+            } else {
+                set term [$block findITerm $name]
+            }
+            if {$term eq "NULL"} {
+                error "route: DRT-1231 names $name, which the database does not hold"
+            }
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                puts "route: DRT-1231 on $name, wires of [$net getName] removed"
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        if {$cleared == 0} {
+            error "route: DRT-1231 on [llength $pins] pins whose nets have no wires left to remove"
+        }
+        incr ::route_access_retries
+    }
+    puts "route: incremental pass, [drt::detailed_route_num_drvs] markers, $::route_access_retries access retries"
     set run 0
     for {set pass $first_pass} {$pass <= $last_pass && $pass <= 64} {incr pass} {
         if {[drt::detailed_route_num_drvs] == 0} {
