@@ -64,7 +64,7 @@ $(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP
 # changed route.tcl resumes the route rather than starting it anew.
 $(eval $(call top_stamp_rule,route_start,$(TOP_STAMPS)/grt_repair.hash,$(TOP_DIR)/corners.tcl,Detailed routing))
 $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/route_start.hash,$(TOP_DIR)/route.tcl $(TOP_DIR)/route_steps.tcl,))
-$(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
+$(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
 $(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 

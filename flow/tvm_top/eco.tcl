@@ -12,6 +12,7 @@ set eco        $reports/[file rootname $::env(ECO_OUT)]
 
 source $::env(PLATFORM_TCL)
 source $script_dir/corners.tcl
+source $script_dir/route_steps.tcl
 read_db $eco_in
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -332,6 +333,10 @@ if {[info exists ::env(ECO_SKIP_DETAILED_ROUTE)] && $::env(ECO_SKIP_DETAILED_ROU
 # a net that the repair never touched. The wires of each such net are
 # removed as well, and the router is run again.
 
+# The router judges read-back wires of nets with a non-default rule
+# against rails and pins (route_steps.tcl), so the rule is taken off
+# before the router runs on this routed database.
+dict set counts ndr_nets_cleared [clear_nondefault_rules]
 set access_retries 0
 while {1} {
     set arguments [list detailed_route \

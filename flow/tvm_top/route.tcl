@@ -108,6 +108,7 @@ set summary [open $reports/5_route_summary.txt w]
 puts $summary [format "router_markers     %d" $markers]
 if {[info exists ::route_access_retries]} {
     puts $summary [format "access_retries     %d" $::route_access_retries]
+    puts $summary [format "ndr_nets_cleared   %d" $::route_ndr_cleared]
 }
 close $summary
 puts "route: $markers router markers left"

@@ -51,6 +51,28 @@ proc route_pass_args {pass} {
 # the schedule, stopping when no marker is left. The router's options
 # are given as arguments (without -single_step_dr). Returns the number
 # of passes run after the incremental one.
+# A wire of a net with a non-default rule (the clock tree's double
+# spacing), read back from a database, is judged by the router against
+# the rails and the pins that it meets at the cell, where the router
+# that made it did not judge it: the signed-off tile's final database,
+# read and checked by one incremental pass, gave 353 M1 and M2 spacing
+# markers, 182 of whose 230 nets carry the rule, and 0 once the rule
+# was taken off its 236 nets. Before the router runs on a routed
+# database the rule is therefore taken off every net. The routed clock
+# wires keep their spacing; only wires that the router makes from then
+# on use the default rule.
+proc clear_nondefault_rules {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "route: non-default rule taken off $cleared nets"
+    return $cleared
+}
+
 # On a database with wires the pin access step can leave a pin
 # without an access point, and the incremental pass then stops with
 # DRT-1231 (seen on the top after pass 10, on three SE pins in the
@@ -60,6 +82,7 @@ proc route_pass_args {pass} {
 # incremental pass routes those nets anew.
 proc route_in_steps {first_pass last_pass args} {
     set block [ord::get_db_block]
+    set ::route_ndr_cleared [clear_nondefault_rules]
     set ::route_access_retries 0
     while {1} {
         detailed_route {*}$args -single_step_dr
