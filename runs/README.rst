@@ -80,6 +80,7 @@ tvm_top_route_07 (CTS)      CTS        -0.1      -0          -17.3      n/a     
 tvm_top_route_07 (GRT)      GRT        -22.5     -231        -34.6      0         n/a    96108
 tvm_top_route_07 (route)    9 iter.    n/a       n/a         n/a        n/a       723    96108
 tvm_top_route_07 (resumed)  11 passes  n/a       n/a         n/a        n/a       345    96108
+tvm_top_route_07 (resumed)  65 passes  n/a       n/a         n/a        n/a       109    96108
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -110,5 +111,8 @@ once after the tree and at global route. tvm_top_route_06.rst is the same flow a
 placement density 0.55. tvm_top_route_07.rst keeps route_06's placement
 and merges a clock gate's small pieces only within 40 um; its detailed
 route was stopped after nine router iterations, and the resumable route
-of the same build had 345 markers after pass 10 when its session ended. The placement trials of tvm_top_place_05.rst changed
+of the same build had 345 markers after pass 10 when its session ended.
+Resumed from that pass with the clock tree's non-default rule taken off
+(commit 5229643), it ended the router's schedule with 109 markers (row
+65 passes). The placement trials of tvm_top_place_05.rst changed
 nothing in the flow and have no rows.

@@ -190,3 +190,87 @@ stretch of the spine: 141 metal spacing, 86 end-of-line keep-out, 57
 shorts, 27 cut spacing, 24 end-of-line spacing, 8 minimum step and 2 cut
 shorts, 265 of them on M2 to M4 and 18 on M8. A later ``make top-route``
 continues after pass 10.
+
+Resumed after pass 10: DRT-1231 and the clock rule
+--------------------------------------------------
+
+``make top-route TOP_THREADS=12`` (flow of commit 6d21079) resumed
+from the snapshot of pass 10. Its incremental pass stopped with
+DRT-1231 (no access point) on the SE pins of three intake registers,
+``u_intake.slot_data[262]``, ``[1384]`` and ``[3126]``. The stage now
+removes the wires of each such pin's net and starts the router's single
+steps again (commit 61a1e00); one retry sufficed. The router's passes
+then gave:
+
+===========  =======  =======
+Pass         Markers  Minutes
+===========  =======  =======
+incremental  2,692    29.0
+11           1,180    32.0
+12           1,102    11.1
+13           1,042    10.3
+14           968      9.6
+15           949      10.0
+16           909      10.1
+17           909      28.1
+18           871      8.0
+19           849      6.7
+20           840      8.5
+===========  =======  =======
+
+The run was stopped after pass 20, since it fell by 1 to 4% a pass.
+Of the incremental pass's 2,692 markers, 2,162 were metal spacing on
+M1 and M2, against 141 metal spacing markers of all layers in the
+report after pass 10; after pass 20, 652 of the 840 were still M1 and
+M2 spacing, and the other classes had fallen from 345 to 188. Pass 17
+(rip-up of all nets) changed no marker.
+
+The cause was found on the tile. Its signed-off final database
+(tvm_tile_route_03), read and checked by one incremental pass, gave
+353 markers (metal spacing: 82 on M1, 270 on M2, 1 on M3); 182 of their
+230 nets carry the clock tree's non-default rule (double spacing), and
+267 of the markers' sources are the rails. With the rule taken off the
+tile's 236 nets the same pass gave 0 markers, in 1.2 minutes against
+7.3. The sign-off's DRC passes on that layout, so the markers are the
+router's reading of a read-back wire against the rule's double
+spacing at the rails and pins, which it did not apply to the wires
+that it made. The route and ECO stages now take the rule off every net
+before the router runs on a routed database (commit 5229643); the
+routed clock wires keep their spacing, and only wires made from then
+on use the default rule. On the tile the same test showed that a route
+continued from a database written by the router's own end
+(``drt::step_end``) repairs as well as one resumed from a snapshot
+(64 markers after pass 3; 300 after the incremental pass; 3 after
+pass 4), and that a second ``detailed_route -single_step_dr`` in the
+same session stops with DRT-0206, so the stage does not write
+intermediate databases of a resumed route.
+
+Resumed after pass 10 without the clock rule
+--------------------------------------------
+
+``make top-route TOP_THREADS=12`` (flow of commit 5229643) resumed
+from the same snapshot with the rule taken off 483 nets. The same
+DRT-1231 stop and retry came first. Markers and minutes:
+
+===========  =======  =======
+Pass         Markers  Minutes
+===========  =======  =======
+incremental  445      13.5
+11           131      14.9
+12 to 16     111      under 0.3 each
+17           122      1.5
+18 to 43     111-110  under 0.7 each
+44 to 64     109      under 0.1 each
+===========  =======  =======
+
+The route ended after the schedule's last pass with 109 markers, in
+47 minutes from the start of the run. The stage's single steps run the
+schedule's passes as listed, without the router's own widening of the
+clip on a stalled count, and passes 12 to 64 moved no more than 22
+markers. All 109 lie in the top's area at x 100 to 250 um, y 60 to
+120 um, 74 of them between x 150 and 200 um, with a peak of 31 in one
+2 um bin at (177.0, 89.0) um (``runs/tvm_top_route_07_markers.png``,
+``make top-marker-map``): 31 end-of-line keep-out, 30 shorts, 19 metal
+spacing, 12 cut spacing, 9 end-of-line spacing, 6 minimum step and
+2 cut shorts; 78 on M2 to M4 and 9 on M8. The ECO stage's router call
+(the router's full schedule on the routed database) comes next.

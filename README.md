@@ -32,17 +32,19 @@ The flow of commit b3372e9 takes the top to global route with setup
 within the route stage's floor (tvm_top_route_07): -22.5 ps at SS with
 TNS -0.23 ns, no overflow, hold -34.6 ps at SS and -29.2 ps at FF for
 the hold ECO, and the top registers' clock spread at 30.7 ps. Its
-detailed route is the stage that has not yet finished: in one call of
-the router it reached 723 markers after nine iterations in 4 h 34 min
-on twelve threads, falling by 12 to 22% an iteration, and was stopped
-(`runs/tvm_top_route_07.rst`). The route stage is now resumable
-(commit da03055): the router writes a snapshot after each pass, and a
-later `make top-route` continues from the last one with one incremental
-pass and the rest of the router's schedule. On the tile this repaired as
-the uninterrupted route does (64 markers after pass 3, against 57). The
-top's route was started again with snapshots in this build and had 345
-markers after pass 10 when this session landed, all in the intake's
-stretch; a later `make top-route` continues from there.
+detailed route is resumable (commit da03055): the router writes a
+snapshot after each pass, and a later `make top-route` continues from
+the last one with one incremental pass and the rest of the router's
+schedule. The first call reached 345 markers after pass 10 (5 h 31 min
+on twelve threads). Resumed from there, the route first kept about 650
+extra M1 and M2 spacing markers: the router judges read-back wires of
+the clock tree's nets against their double-spacing rule at the rails
+and pins, which it had not done when it made them (353 such markers on
+the signed-off tile's final database, 0 without the rule). With the
+rule taken off before a routed database is routed again (commit
+5229643), the resumed route ended the router's schedule in 47 minutes
+with 109 markers, all in the intake's stretch of the spine
+(`runs/tvm_top_route_07_markers.png`, `runs/tvm_top_route_07.rst`).
 
 The post-route ECO (`make top-eco`) now trims the tile tree's taps as
 well as the register tree's branches and roots, and repairs setup on
@@ -75,7 +77,7 @@ open are in `signoff/pending` or in the list that follows.
 | Top, hold at SS / FF, global route | 0 ps | -34.6 / -29.2 ps (before the hold ECO) | tvm_top_route_07, b3372e9 | open |
 | Top, global-route overflow | none | 0 | tvm_top_route_07, b3372e9 | met |
 | Top, extracted, func SS / FF | 1.0 GHz, hold 0 | setup -198.9 ps; hold -50.6 ps at FF | tvm_top_final_01, 6492165 | open |
-| Top, detailed routing | no markers | 345 after pass 10, resumable route still running | tvm_top_route_07, da03055 | open |
+| Top, detailed routing | no markers | 109 after the router's schedule, x 100 to 250 um | tvm_top_route_07 (resumed), 5229643 | open |
 | Top, setup after the ECO, extracted | 0 ps | -15.2 ps, TNS -22.5 ps (before the ECO route) | trial on tvm_top_route_06, ab377fb | open |
 | Top registers' clock spread | 30 ps share of 100 ps | 30.7 ps at global route | tvm_top_route_07, b3372e9 | open |
 | Core skew, tile and top port registers | 100 ps | 137.9 ps SS, 74.5 ps FF | tvm_top_final_01 (`make check-skew`) | open |
@@ -103,11 +105,12 @@ root-gate checks.
 
 Open:
 
-- Detailed routing of the top. The resumable route had 345 markers
-  after pass 10 (5 h 31 min on twelve threads for passes 0 to 10) on the
-  placement of tvm_top_route_06 with the tree of tvm_top_route_07, and
-  the markers lie in the intake's stretch of the spine
-  (`runs/tvm_top_route_06_markers.png`).
+- Detailed routing of the top. The route ended the router's schedule
+  with 109 markers (tvm_top_route_07, resumed after pass 10 on the flow
+  of commit 5229643), on the placement of tvm_top_route_06 with the
+  tree of tvm_top_route_07; all lie in the intake's stretch of the
+  spine, 74 of them between x 150 and 200 um
+  (`runs/tvm_top_route_07_markers.png`).
   Raising the placer's routability target, padding cells near overflow,
   a payload region, density 0.45 and a coarser M5 grid were tried and
   none was kept (`runs/tvm_top_place_05.rst`). Global routing with 0.65 /
