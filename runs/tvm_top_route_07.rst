@@ -274,3 +274,35 @@ markers. All 109 lie in the top's area at x 100 to 250 um, y 60 to
 spacing, 12 cut spacing, 9 end-of-line spacing, 6 minimum step and
 2 cut shorts; 78 on M2 to M4 and 9 on M8. The ECO stage's router call
 (the router's full schedule on the routed database) comes next.
+
+ECO on the routed top
+---------------------
+
+``make top-eco TOP_THREADS=12`` (flow of commit 5229643) on that
+route, timing on the router's database extracted for SS and FF:
+
+=====================  =========  =========  ============
+Figure                 Before     Trimmed    Setup repair
+=====================  =========  =========  ============
+Setup WNS SS (ps)      -105.4     -91.9      -31.7
+Setup TNS SS (ps)      -14,285.4  -14,045.3  -159.7
+Setup endpoints        588        618        23
+Hold WNS SS (ps)       -68.2      -45.1      -45.1
+Hold WNS FF (ps)       -52.0      -28.1      -28.1
+Hold endpoints         151        82         82
+Slew violations        104        104        85
+=====================  =========  =========  ============
+
+The trim set the branch means within 4.2 ps and then 2.7 ps of each
+other and the tiles' taps within 0.5 ps, with the top registers' spread
+at 18.3 and 19.2 ps on those estimates (the trim's nets carry placement
+estimates until they are routed). Setup repair resized 782 cells
+(465 of them threshold swaps) and swapped pins on 192, and stopped
+with RSZ-0062 at -31.7 ps. Hold repair, with its 10 ps margin, found
+660 endpoints and inserted 753 buffers, 310 of them at x 0 to 50 um;
+with the trim's cells the ECO added 1,375 cells and changed 229, and
+3,127 nets went to the router. Its pass 0 left 19,646 markers (shorts
+and end-of-line keep-out on M2 to M4 the most) in 14.7 minutes, and
+pass 1 was at 10,834 halfway. The ECO route was still running when the
+session landed; the ECO stage is not resumable, so a later run starts
+it again.

@@ -46,14 +46,17 @@ rule taken off before a routed database is routed again (commit
 with 109 markers, all in the intake's stretch of the spine
 (`runs/tvm_top_route_07_markers.png`, `runs/tvm_top_route_07.rst`).
 
-The post-route ECO (`make top-eco`) now trims the tile tree's taps as
-well as the register tree's branches and roots, and repairs setup on
-the extracted parasitics by threshold swaps, sizing and pin swaps
-before it repairs hold. On the extracted four-pass route of
-tvm_top_route_06 (trial, no ECO route) this took setup at SS from
--140.9 ps after the trim to -15.2 ps (TNS -22.5 ps), hold to +10.5 /
-+10.0 ps at SS / FF and the tiles' registers to a 1.2 ps spread
-(`runs/tvm_top_route_06.rst`, commit 430ac09).
+The post-route ECO (`make top-eco`) trims the register tree's branches,
+the tile tree's taps and both roots on the extracted route, repairs
+setup by threshold swaps, sizing and pin swaps, repairs hold, and
+routes what it changed. On the routed top (tvm_top_route_07, commit
+5229643) it took setup at SS from -105.4 ps (TNS -14.3 ns) to -31.7 ps
+(TNS -0.16 ns, 23 endpoints) before its route, with the branch means
+within 2.7 ps and the top registers' spread at 19.2 ps on placement
+estimates for the trim's nets. Hold repair added 753 buffers for
+660 endpoints within its 10 ps margin, and the ECO's router call
+started from 19,646 markers after its first pass; it was still running
+when this session landed (`runs/tvm_top_route_07.rst`).
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
@@ -78,8 +81,8 @@ open are in `signoff/pending` or in the list that follows.
 | Top, global-route overflow | none | 0 | tvm_top_route_07, b3372e9 | met |
 | Top, extracted, func SS / FF | 1.0 GHz, hold 0 | setup -198.9 ps; hold -50.6 ps at FF | tvm_top_final_01, 6492165 | open |
 | Top, detailed routing | no markers | 109 after the router's schedule, x 100 to 250 um | tvm_top_route_07 (resumed), 5229643 | open |
-| Top, setup after the ECO, extracted | 0 ps | -15.2 ps, TNS -22.5 ps (before the ECO route) | trial on tvm_top_route_06, ab377fb | open |
-| Top registers' clock spread | 30 ps share of 100 ps | 30.7 ps at global route | tvm_top_route_07, b3372e9 | open |
+| Top, setup after the ECO's repair, extracted | 0 ps | -31.7 ps, TNS -159.7 ps, 23 endpoints (before the ECO route) | tvm_top_route_07 ECO, 5229643 | open |
+| Top registers' clock spread | 30 ps share of 100 ps | 30.7 ps at global route; 19.2 ps after the ECO's trim, trim nets on placement estimates | tvm_top_route_07, b3372e9; ECO 5229643 | open |
 | Core skew, tile and top port registers | 100 ps | 137.9 ps SS, 74.5 ps FF | tvm_top_final_01 (`make check-skew`) | open |
 | Top static IR drop | 2.5% | 9.99% VDD, 14.70% VSS; 1.16% / 1.55% estimated on the grid of commit 037dfb3 | tvm_top_final_01; estimate in `doc/design_review.rst` R2-4 | open |
 | Idle power ratio | 15% | 12.70% (11.59 of 91.27 mW, flat) | tvm_top_final_01 (`make check-idle-power`) | met on the first pass |
@@ -115,20 +118,16 @@ Open:
   a payload region, density 0.45 and a coarser M5 grid were tried and
   none was kept (`runs/tvm_top_place_05.rst`). Global routing with 0.65 /
   0.50 / 0.40 / 0.15 on M2 / M3 / M4 / above overflows where the router
-  fails, and is the predictor for the next placement. The hold and
-  setup ECO (`make top-eco`) and sign-off of a routed top follow.
+  fails, and is the predictor for the next placement. The ECO's own
+  router call, after 753 hold buffers and the clock trim, started from
+  19,646 markers and had not ended when this session landed.
 - The top registers' clock spread, 30.7 ps at global route against
-  the 30 ps share (tvm_top_route_07, from 49.6 ps). The ECO trims every
-  branch, every tile tap and both roots on extracted parasitics. On the
-  extracted four-pass route of tvm_top_route_06 it brought the branch
-  means to within 3 ps and the tiles' registers to a 1.2 ps spread, and
-  the top spread to 41.1 ps, the rest being the branch that
-  tvm_top_route_07 fixes.
-- Setup on extracted parasitics: -121.4 ps on that four-pass route
-  against -26.9 ps at its global route, set by the data paths from the
-  crossbar's bus registers to the tiles' inputs through the intake's
-  detoured nets. The ECO's setup repair took it to -15.2 ps before its
-  own route; the figure after the ECO route is open.
+  the 30 ps share (tvm_top_route_07). The ECO's trim on the routed top
+  gave 19.2 ps with its own nets on placement estimates; the figure on
+  the ECO's route is open.
+- Setup on extracted parasitics: -105.4 ps on the routed top, -31.7 ps
+  (23 endpoints) after the ECO's setup repair, which stopped there
+  (RSZ-0062); the figure after the ECO route is open.
 - The top's IR drop, slew, clock slew, port skew and core skew, which
   are judged only on a routed top. The grid of commit 037dfb3 is
   estimated at 1.55% VSS and 1.16% VDD, and 2.01% / 1.85% under review
