@@ -303,6 +303,6 @@ with RSZ-0062 at -31.7 ps. Hold repair, with its 10 ps margin, found
 with the trim's cells the ECO added 1,375 cells and changed 229, and
 3,127 nets went to the router. Its pass 0 left 19,646 markers (shorts
 and end-of-line keep-out on M2 to M4 the most) in 14.7 minutes, and
-pass 1 was at 10,834 halfway. The ECO route was still running when the
+pass 1 ended with 2,011. The ECO route was still running when the
 session landed; the ECO stage is not resumable, so a later run starts
 it again.

@@ -55,8 +55,8 @@ routes what it changed. On the routed top (tvm_top_route_07, commit
 within 2.7 ps and the top registers' spread at 19.2 ps on placement
 estimates for the trim's nets. Hold repair added 753 buffers for
 660 endpoints within its 10 ps margin, and the ECO's router call
-started from 19,646 markers after its first pass; it was still running
-when this session landed (`runs/tvm_top_route_07.rst`).
+had 19,646 markers after its first pass and 2,011 after its second; it
+was still running when this session landed (`runs/tvm_top_route_07.rst`).
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
