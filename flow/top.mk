@@ -65,10 +65,11 @@ $(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP
 $(eval $(call top_stamp_rule,route_start,$(TOP_STAMPS)/grt_repair.hash,$(TOP_DIR)/corners.tcl,Detailed routing))
 $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/route_start.hash,$(TOP_DIR)/route.tcl $(TOP_DIR)/route_steps.tcl,))
 $(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
-$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
+$(eval $(call top_stamp_rule,eco2,$(TOP_STAMPS)/eco.hash,$(TOP_DIR)/eco.tcl,))
+$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco2.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
-.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-bumps ci-top-early
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final top-bumps ci-top-early
 
 # ==============================================================
 # Synthesis
@@ -158,18 +159,28 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_RESULTS)/5_1_grt.od
 		ROUTE_START_KEY=$$(cat $(TOP_STAMPS)/route_start.hash)
 	test -s $@
 
-# Hold is repaired on the routed database with extracted parasitics,
-# and the changed nets are routed again.
+# The clock tree is trimmed on the routed database with extracted
+# parasitics, and the changed nets are routed again.
 top-eco: $(TOP_RESULTS)/5_3_eco.odb
 
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/5_route.odb
 	rm -f $@
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_IN=5_route.odb ECO_OUT=5_3_eco.odb
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_PASS=trim ECO_IN=5_route.odb ECO_OUT=5_3_eco.odb
+	test -s $@
+
+# The first ECO pass trims the clock tree; the second repairs setup
+# and hold on the first pass's extracted route (eco.tcl says why the
+# two jobs do not share a session).
+top-eco2: $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco2.hash | $(TOP_RESULTS)/5_3_eco.odb
+	rm -f $@
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=repair ECO_IN=5_3_eco.odb ECO_OUT=5_4_eco.odb
 	test -s $@
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_3_eco.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_4_eco.odb
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/final.tcl RUN_LOG_NAME_STEM=6_final
 	test -s $@

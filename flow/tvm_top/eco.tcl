@@ -1,5 +1,5 @@
 # ==============================================================
-# eco.tcl: post-route hold repair of the top
+# eco.tcl: post-route clock trim and timing repair of the top
 # ==============================================================
 
 set_thread_count $::env(NUM_CORES)
@@ -31,6 +31,18 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Each pass does one of two jobs, chosen in top.mk. A trim pass sets
+# the clock tree's trims, on estimates for the nets that it changes,
+# which need the estimator's placement source. A repair pass repairs
+# setup and hold on the extracted parasitics. The resizer stops with
+# EST-0104 (inconsistent parasitics state) when estimates and SPEF
+# meet in one session, so the two jobs run in passes of their own.
+set eco_pass $::env(ECO_PASS)
+if {$eco_pass ni {trim repair}} {
+    error "eco: ECO_PASS is '$eco_pass', not trim or repair"
+}
+set trim_pass [expr {$eco_pass eq "trim" && $::env(ECO_CLOCK_TRIM)}]
+
 # ==============================================================
 # Procedures
 # ==============================================================
@@ -49,6 +61,18 @@ proc extract_corners {db spef} {
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
+}
+
+# Wire capacitance of the clock nets with a load, in farads
+proc clock_wire_capacitance {} {
+    set total 0.0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL"} continue
+        set total [expr {$total + [$sta_net wire_capacitance [sta::cmd_scene] max]}]
+    }
+    return $total
 }
 
 proc timing_figures {} {
@@ -153,7 +177,30 @@ proc destroy_wires {nets} {
 # Timing before
 # ==============================================================
 
+# The trim's estimates (clock_balance::estimate_touched) are made only
+# while the estimator has a source, so every net is estimated here
+# and then given its SPEF. The clock wire capacitance per micron of
+# those estimates is scaled by the ratio of the extracted to the
+# estimated wire capacitance of the routed clock nets.
+set clock_cap_scale -
+if {$trim_pass} {
+    estimate_parasitics -placement
+    set clock_cap_estimated [clock_wire_capacitance]
+}
 extract_corners $eco_in $results/[file rootname $::env(ECO_IN)].spef
+if {$trim_pass} {
+    set clock_cap_extracted [clock_wire_capacitance]
+    if {$clock_cap_estimated <= 0.0} {
+        error "eco: the clock nets carry no estimated wire capacitance"
+    }
+    set clock_cap_scale [format %.3f [expr {$clock_cap_extracted / $clock_cap_estimated}]]
+    set scene [sta::cmd_scene]
+    set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
+        -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e9 * $clock_cap_scale}]
+    puts [format "eco: clock wire capacitance %.3f pF estimated, %.3f pF extracted, estimate scaled by %s to %.4f fF/um" \
+        [expr {$clock_cap_estimated * 1e12}] [expr {$clock_cap_extracted * 1e12}] $clock_cap_scale \
+        [expr {[est::wire_clk_capacitance $scene] * 1e9}]]
+}
 set before [timing_figures]
 report_checks -path_delay min -group_path_count 20 -digits 1 > ${eco}_before_hold.rpt
 dict for {name value} $before {
@@ -179,16 +226,16 @@ foreach net [$block getNets] {
 # Clock trim
 # ==============================================================
 # The branches, the tile tree's taps and the roots are trimmed on the
-# extracted parasitics
-# before hold is repaired, since hold depends on the clock arrivals.
-# The nets that the trim makes or reconnects carry the placement
-# estimate (Steiner tree, the clock wire RC of CTS_CLOCK_LAYER) until
-# the detailed route, and every other net keeps its SPEF. The
-# incremental global route starts first, so that it routes them too.
+# extracted parasitics, in a pass before the one that repairs hold,
+# since hold depends on the clock arrivals. The nets that the trim
+# makes or reconnects carry the placement estimate (Steiner tree, the
+# clock wire RC of CTS_CLOCK_LAYER, scaled as above) until the
+# detailed route, and every other net keeps its SPEF. The incremental
+# global route starts first, so that it routes them too.
 
 global_route -start_incremental
 set clock_trimmed 0
-if {$::env(ECO_CLOCK_TRIM)} {
+if {$trim_pass} {
     source $script_dir/clock_balance.tcl
     source $script_dir/clock_trim.tcl
     set tile_insertion [clock_balance::tile_insertion]
@@ -216,10 +263,11 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # every net as it is routed: a threshold swap keeps the cell's
 # layout, and a larger cell or swapped inputs change only the pins of
 # nets that the router takes again. New buffers would carry no wire
-# parasitics here and are therefore not among the moves.
+# parasitics in a repair pass, which has no estimator source, and are
+# therefore not among the moves.
 
 set setup_moves [join $::env(ECO_SETUP_MOVES) ,]
-if {$setup_moves ne ""} {
+if {$eco_pass eq "repair" && $setup_moves ne ""} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $setup_moves \
         -repair_tns $::env(ECO_SETUP_REPAIR_TNS) -verbose
     set sized [timing_figures]
@@ -233,10 +281,12 @@ if {$setup_moves ne ""} {
 # Hold repair
 # ==============================================================
 # Nets that the repair makes carry no wire parasitics until they are
-# routed, since no estimate replaces the SPEF in this session. The
-# extraction after the route gives the figures that count.
+# routed, since a repair pass has no estimator source. The extraction
+# after the route gives the figures that count.
 
-repair_timing -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS)
+if {$eco_pass eq "repair"} {
+    repair_timing -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS)
+}
 set repaired [timing_figures]
 legalise_changed
 
@@ -279,7 +329,7 @@ foreach net [$block getNets] {
 }
 # Every net that the clock trim made or reconnected must be among
 # them, or the router would keep its old wires.
-if {$::env(ECO_CLOCK_TRIM)} {
+if {$trim_pass} {
     dict for {name flag} $clock_balance::touched {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
@@ -314,7 +364,7 @@ close $buffers
 
 global_route -end_incremental -congestion_report_file ${eco}_congestion.rpt
 
-set counts [dict create hold_margin_ps $::env(HOLD_MARGIN_PS) clock_trim_cells $clock_trimmed \
+set counts [dict create pass $eco_pass hold_margin_ps $::env(HOLD_MARGIN_PS) clock_cap_scale [format %.3f $clock_cap_scale] clock_trim_cells $clock_trimmed \
     cells_added [llength $added] cells_changed $resized cells_twin_swapped $twins nets_rerouted $rerouted]
 
 # A trial stops here, with the figures of the repair on estimated
@@ -410,7 +460,7 @@ write_summary ${eco}_summary.txt $before $repaired $after $counts
 
 set misses {}
 set route_markers 0
-set route_summary $reports/5_route_summary.txt
+set route_summary $reports/[file rootname $::env(ECO_IN)]_summary.txt
 if {[file exists $route_summary]} {
     set summary [open $route_summary]
     regexp -line {^router_markers\s+([0-9]+)} [read $summary] -> route_markers
@@ -419,7 +469,8 @@ if {[file exists $route_summary]} {
 if {$markers > $route_markers} {
     lappend misses "router markers up from $route_markers to $markers"
 }
-foreach corner {SS FF} {
+# A trim pass leaves setup and hold to the repair pass after it.
+foreach corner [expr {$eco_pass eq "repair" ? {SS FF} : {}}] {
     set hold [dict get $after hold_wns_${corner}_ps]
     if {$hold < 0} {
         lappend misses [format "hold WNS %.1f ps at %s" $hold $corner]
@@ -444,6 +495,6 @@ if {[llength $misses] > 0} {
     }
 } else {
     puts $summary "miss               none"
-    puts "eco: [llength $added] cells added, $markers markers, hold met at SS and FF"
+    puts "eco: $eco_pass pass, [llength $added] cells added, $markers markers, no miss"
 }
 close $summary

@@ -170,8 +170,8 @@ through placement with its floorplan check, and the early constraint
 checks of both levels, with coverage. Each flow stage has its own
 target (`make tile-synth` to `make tile-views`, `make top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`,
-`top-eco` (clock trim, setup and hold repair on the routed database)
-and `top-final`), writes its own database under `build/`, and reruns
+`top-eco` (the clock trim on the routed database), `top-eco2` (setup
+and hold repair on the trimmed route) and `top-final`), writes its own database under `build/`, and reruns
 only when the content of its inputs changes. `make top-marker-map
 TOP_MARKER_RUN=name` draws the detailed router's markers over the die.
 `make signoff-tile` and `make signoff-top` run each level's sign-off. `make signoff` rebuilds
