@@ -364,7 +364,7 @@ close $buffers
 
 global_route -end_incremental -congestion_report_file ${eco}_congestion.rpt
 
-set counts [dict create pass $eco_pass hold_margin_ps $::env(HOLD_MARGIN_PS) clock_cap_scale [format %.3f $clock_cap_scale] clock_trim_cells $clock_trimmed \
+set counts [dict create pass $eco_pass hold_margin_ps $::env(HOLD_MARGIN_PS) clock_cap_scale $clock_cap_scale clock_trim_cells $clock_trimmed \
     cells_added [llength $added] cells_changed $resized cells_twin_swapped $twins nets_rerouted $rerouted]
 
 # A trial stops here, with the figures of the repair on estimated
