@@ -81,6 +81,9 @@ tvm_top_route_07 (GRT)      GRT        -22.5     -231        -34.6      0       
 tvm_top_route_07 (route)    9 iter.    n/a       n/a         n/a        n/a       723    96108
 tvm_top_route_07 (resumed)  11 passes  n/a       n/a         n/a        n/a       345    96108
 tvm_top_route_07 (resumed)  65 passes  n/a       n/a         n/a        n/a       109    96108
+tvm_top_eco_01 (first ECO)  GDS        -47.7     -1,338      -50.6      n/a       0      96313
+tvm_top_eco_01 (trim)       ECO        -50.6     -2,869      -11.3      n/a       0      96353
+tvm_top_eco_01 (repair)     GDS        -45.7     -833        -0.5       n/a       1326   96419
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -115,4 +118,9 @@ of the same build had 345 markers after pass 10 when its session ended.
 Resumed from that pass with the clock tree's non-default rule taken off
 (commit 5229643), it ended the router's schedule with 109 markers (row
 65 passes). The placement trials of tvm_top_place_05.rst changed
-nothing in the flow and have no rows.
+nothing in the flow and have no rows. tvm_top_eco_01.rst takes that
+route through the ECO of commit b7ad40b, then through the trim pass
+and the repair pass that replace it (commits 9b2b793 and 0f1e4cf), and
+through the final stage and the sign-off; its rows are on the
+extracted top, and the trim row is the trim pass's database before
+the repair.

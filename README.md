@@ -14,49 +14,54 @@ the spine of a top level (`tvm_top`), two rows of seven tiles on a die of
 809.78 x 172.53 um. NUM_TILES was set by the sizing rule
 (`runs/sizing_01.rst`).
 
-![tvm_top after one pass of detailed routing](runs/tvm_top_final.png)
+![tvm_top after the ECO's repair pass](runs/tvm_top_eco_01.png)
 
-The picture shows the top of its first full pass (tvm_top_final_01),
-after one pass of the detailed router, with the fourteen tiles above and
-below the spine. The routed tile, the placed top and the congestion maps
-are in `runs/` (`tvm_tile_route.png`, `tvm_top_place.png`,
-`tvm_top_route_06_congestion.png`).
+The picture shows the routed top of tvm_top_eco_01 after the ECO's
+repair pass and the final stage, with the fourteen tiles above and
+below the spine (1,326 router markers left, see below). The routed
+tile, the placed top, the first full pass, the congestion and marker
+maps and the IR map are in `runs/`.
 
 ## Status
 
 The tile is signed off and the top is not. `make signoff-tile` gives
 SIGNOFF PASS for `tvm_tile` on the build of commit f5db626 (run
-tvm_tile_route_03). The top's last full pass (tvm_top_final_01, flow of
-commit 6492165) gives SIGNOFF FAIL, with each miss in `signoff/pending`.
-The flow of commit b3372e9 takes the top to global route with setup
-within the route stage's floor (tvm_top_route_07): -22.5 ps at SS with
-TNS -0.23 ns, no overflow, hold -34.6 ps at SS and -29.2 ps at FF for
-the hold ECO, and the top registers' clock spread at 30.7 ps. Its
-detailed route is resumable (commit da03055): the router writes a
-snapshot after each pass, and a later `make top-route` continues from
-the last one with one incremental pass and the rest of the router's
-schedule. The first call reached 345 markers after pass 10 (5 h 31 min
-on twelve threads). Resumed from there, the route first kept about 650
-extra M1 and M2 spacing markers: the router judges read-back wires of
-the clock tree's nets against their double-spacing rule at the rails
-and pins, which it had not done when it made them (353 such markers on
-the signed-off tile's final database, 0 without the rule). With the
-rule taken off before a routed database is routed again (commit
-5229643), the resumed route ended the router's schedule in 47 minutes
-with 109 markers, all in the intake's stretch of the spine
-(`runs/tvm_top_route_07_markers.png`, `runs/tvm_top_route_07.rst`).
+tvm_tile_route_03). The top's latest sign-off run is on the routed top
+of tvm_top_eco_01 (flow of commit 0f1e4cf; `runs/tvm_top_eco_01.rst`),
+and gives SIGNOFF FAIL. On that run the top passes, among others, its
+hold at SS and FF in both modes, port skew, static IR drop (1.55% on
+VDD and 1.81% on VSS against 2.5%), LVS without shorts, mutants and
+power, and the project's core-skew check gives 43.6 ps at SS and
+45.1 ps at FF against 100 ps. It misses setup at SS (-45.7 ps,
+129 endpoints, all in the crossbar's bus 0 data), data-pin slew (83
+pins over 320 ps at SS), clock-pin slew at TT (2 pclk pins at
+61.7 ps against 60 ps), routing (1,727 signal nets on M8, where the
+specification routes signals on M2 to M7, and 1,326 router markers),
+DRC (M7 width and M8 spacing), the die-area goal (the unchanged outline,
+139,712.03 um2, against the locked 139,712) and the run record (the run
+was made without `--record`). Each open item is in `signoff/pending` or
+in the list below.
 
-The post-route ECO (`make top-eco`) trims the register tree's branches,
-the tile tree's taps and both roots on the extracted route, repairs
-setup by threshold swaps, sizing and pin swaps, repairs hold, and
-routes what it changed. On the routed top (tvm_top_route_07, commit
-5229643) it took setup at SS from -105.4 ps (TNS -14.3 ns) to -31.7 ps
-(TNS -0.16 ns, 23 endpoints) before its route, with the branch means
-within 2.7 ps and the top registers' spread at 19.2 ps on placement
-estimates for the trim's nets. Hold repair added 753 buffers for
-660 endpoints within its 10 ps margin, and the ECO's router call
-had 19,646 markers after its first pass and 2,011 after its second; it
-was still running when this session landed (`runs/tvm_top_route_07.rst`).
+The route of tvm_top_route_07 ended the router's schedule with 109
+markers (`runs/tvm_top_route_07.rst`). Its post-route ECO now runs in
+two passes (commit 9b2b793). The first ECO, which trimmed the clock and
+repaired timing in one session, ended its route with no marker, but
+its trim had worked on nets that carried no wire parasitics: the
+estimate that it asks for is made only while the estimator has a
+source, which a session that reads SPEF alone has not, and the routed
+taps of the tiles then lay 70.8 ps apart (hold -50.6 ps at SS). With
+the source set, the resizer stops with EST-0104, so the trim pass
+(`make top-eco`) sets the trims on estimates and routes them, and the
+repair pass (`make top-eco2`) repairs setup and hold on the SPEF alone
+and routes its changes. The trim pass gave the tiles' taps within
+1.9 ps and the top registers' spread at 21.2 ps, with hold at
+-11.3 ps, and its route ended with no marker. The repair pass took
+setup from -50.6 to -10.2 ps and hold to its 10 ps margin before its
+route, with 896 hold buffers, 616 of them at the west edge where the
+quad inputs enter. Its route stopped once with DRT-1231, was called
+again in the same session, and stalled at 1,326 markers, 615 of them at
+that edge (`runs/tvm_top_eco_01_markers.png`); on that route setup is
+-45.7 ps at SS and hold -0.5 ps at FF on the final stage's extraction.
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
@@ -79,15 +84,23 @@ open are in `signoff/pending` or in the list that follows.
 | Top, setup at SS, global route | 1.0 GHz | -22.5 ps, TNS -0.23 ns | tvm_top_route_07, b3372e9 | open |
 | Top, hold at SS / FF, global route | 0 ps | -34.6 / -29.2 ps (before the hold ECO) | tvm_top_route_07, b3372e9 | open |
 | Top, global-route overflow | none | 0 | tvm_top_route_07, b3372e9 | met |
-| Top, extracted, func SS / FF | 1.0 GHz, hold 0 | setup -198.9 ps; hold -50.6 ps at FF | tvm_top_final_01, 6492165 | open |
-| Top, detailed routing | no markers | 109 after the router's schedule, x 100 to 250 um | tvm_top_route_07 (resumed), 5229643 | open |
-| Top, setup after the ECO's repair, extracted | 0 ps | -31.7 ps, TNS -159.7 ps, 23 endpoints (before the ECO route) | tvm_top_route_07 ECO, 5229643 | open |
-| Top registers' clock spread | 30 ps share of 100 ps | 30.7 ps at global route; 19.2 ps after the ECO's trim, trim nets on placement estimates | tvm_top_route_07, b3372e9; ECO 5229643 | open |
-| Core skew, tile and top port registers | 100 ps | 137.9 ps SS, 74.5 ps FF | tvm_top_final_01 (`make check-skew`) | open |
-| Top static IR drop | 2.5% | 9.99% VDD, 14.70% VSS; 1.16% / 1.55% estimated on the grid of commit 037dfb3 | tvm_top_final_01; estimate in `doc/design_review.rst` R2-4 | open |
+| Top, setup at SS, extracted (sign-off) | 0 ps | -45.7 ps, 129 of 25,197 endpoints, all u_xbar.bus_data[0]; -10.2 ps before the repair pass's route | tvm_top_eco_01, 0f1e4cf | open |
+| Top, hold at SS / FF, extracted (sign-off) | 0 ps | met in both modes; final stage +7.3 / -0.5 ps | tvm_top_eco_01, 0f1e4cf | met at sign-off |
+| Top, flat timing, func SS setup / FF hold | 0 ps | -65.2 / -8.2 ps (shift: met / -8.2 ps) | tvm_top_eco_01 (`make check-flat-timing`), 0f1e4cf | open |
+| Top, detailed routing | no markers | 1,326 after the repair pass (0 after the trim pass) | tvm_top_eco_01, 0f1e4cf | open |
+| Top, signal layers | M2 to M7 | 1,727 nets on M8 | tvm_top_eco_01, 0f1e4cf | open |
+| Top die area goal | 139,712 um2 | 139,712.03 um2 (outline at freeze) | tvm_top_eco_01 | open |
+| Top, DRC | no violations | 176 M7 width (M7.W.2), 947 M8 spacing (M8.S.4, M8.S.5) | tvm_top_eco_01, 0f1e4cf | open |
+| Top, data-pin slew | 320 ps | 83 pins over at SS, worst 376.7 ps | tvm_top_eco_01, 0f1e4cf | open |
+| Top, clock-pin slew at TT | 60 ps | 61.7 ps, 2 of 11,438 pins (pclk) | tvm_top_eco_01, 0f1e4cf | open |
+| Top, port skew | sign-off clock window | met | tvm_top_eco_01, 0f1e4cf | met |
+| Top registers' clock spread | 30 ps share of 100 ps | 20.2 ps at SS (flat, 827.3 to 847.5 ps) | tvm_top_eco_01 (`make check-skew`), 0f1e4cf | met |
+| Core skew, tile and top registers | 100 ps | 43.6 ps SS, 45.1 ps FF | tvm_top_eco_01 (`make check-skew`), 0f1e4cf | met |
+| Top static IR drop, sustained workload | 2.5% | 1.55% VDD, 1.81% VSS | tvm_top_eco_01, 0f1e4cf | met |
+| Top static IR drop, review case R2-4 | 2.5% | 2.01% / 1.85% estimated on the grid of commit 037dfb3; not run on the routed top | `doc/design_review.rst` R2-4 | open |
 | Idle power ratio | 15% | 12.70% (11.59 of 91.27 mW, flat) | tvm_top_final_01 (`make check-idle-power`) | met on the first pass |
-| Top power, sustained, TT | no limit | 62.05 mW | tvm_top_final_01 | reported |
-| SLVT share, tile / top / overall | 28% | 15.9% / 20.4% / 16.6% | tvm_top_final_01 (`make check-slvt`) | met |
+| Top power, sustained, TT | no limit | 71.91 mW | tvm_top_eco_01, 0f1e4cf | reported |
+| SLVT share, tile / top / overall | 28% | 16.0% / 15.0% / 15.8% | tvm_top_eco_01 (`make check-slvt`), 0f1e4cf | met |
 | Sustained input rate | 4.0 quads/cycle | 4.000 (random window order 4.000) | bench `workload`, 1953fad | met |
 | Latency, acceptance to set | 16 cycles | 16 (farthest tile), 13 (nearest) | `make check-latency`, 1953fad | met |
 | Tile outline | 2:1 at 54% | 2.000, 53.5% at floorplan | `make check-outline` | met |
@@ -96,48 +109,51 @@ open are in `signoff/pending` or in the list that follows.
 | Mutants, top / tile | 85% | 86.7% (26 of 30, control 18 of 20) / 93% (28 of 30) | `signoff --only mutants`, 1953fad (top), e3e35b7 (tile) | met |
 | Root gates closed when idle (spec section 6) | within 10 edges | 8 edges, 543 checks, 0 violations | `make check-root-gate`, b83103b | met |
 | Coverage, top | 90% lines and branches | 100% / 100% | `signoff --only coverage`, 1953fad | met |
-| Top size (logic cells) | 1.5 times the planned 50,000 | 50,430 after layout | tvm_top_final_01 | met |
+| Top size (logic cells) | 1.5 times the planned 50,000 | size check passed; 55,619 cells synthesized | tvm_top_eco_01, 0f1e4cf | met |
 
 Closed: the specification and model, the full RTL of both levels at 14
 tiles (frozen), the testbench with every review case at any tile count,
 mutants and coverage above their bars, the tile from RTL to a signed-off
-GDS with its hand-off views, the top through global routing within the
-route stage's setup floor, and the project's own latency, four-state,
-SLVT, outline, scan-shift (every chain of both levels), leaf-spread and
-root-gate checks.
+GDS with its hand-off views, the top through detailed routing and the
+ECO to a sign-off run in which hold, port skew, IR drop under the
+sustained workload, LVS, power and the other checks not listed below
+pass, and the project's own latency, four-state, SLVT, outline,
+scan-shift (every chain of both levels, on the netlists before
+tvm_top_eco_01), leaf-spread, core-skew and root-gate checks.
 
-Open:
+Open (figures of tvm_top_eco_01, flow of commit 0f1e4cf):
 
-- Detailed routing of the top. The route ended the router's schedule
-  with 109 markers (tvm_top_route_07, resumed after pass 10 on the flow
-  of commit 5229643), on the placement of tvm_top_route_06 with the
-  tree of tvm_top_route_07; all lie in the intake's stretch of the
-  spine, 74 of them between x 150 and 200 um
-  (`runs/tvm_top_route_07_markers.png`).
-  Raising the placer's routability target, padding cells near overflow,
-  a payload region, density 0.45 and a coarser M5 grid were tried and
-  none was kept (`runs/tvm_top_place_05.rst`). Global routing with 0.65 /
-  0.50 / 0.40 / 0.15 on M2 / M3 / M4 / above overflows where the router
-  fails, and is the predictor for the next placement. The ECO's own
-  router call, after 753 hold buffers and the clock trim, started from
-  19,646 markers and had not ended when this session landed.
-- The top registers' clock spread, 30.7 ps at global route against
-  the 30 ps share (tvm_top_route_07). The ECO's trim on the routed top
-  gave 19.2 ps with its own nets on placement estimates; the figure on
-  the ECO's route is open.
-- Setup on extracted parasitics: -105.4 ps on the routed top, -31.7 ps
-  (23 endpoints) after the ECO's setup repair, which stopped there
-  (RSZ-0062); the figure after the ECO route is open.
-- The top's IR drop, slew, clock slew, port skew and core skew, which
-  are judged only on a routed top. The grid of commit 037dfb3 is
-  estimated at 1.55% VSS and 1.16% VDD, and 2.01% / 1.85% under review
-  case R2-4.
+- Signal routing on M8. Since tvm_top_route_05 the top routes signals
+  on M2 to M8, because global routing on M2 to M7 overflowed in the
+  intake's stretch; the specification, and the sign-off's layer limit,
+  keep signals on M2 to M7. 1,727 nets use M8, and the 947 M8 spacing
+  markers of the DRC run lie in the spine, where those wires run
+  beside its M8 straps (not traced further).
+  Routing on M2 to M7 again needs the intake's congestion solved
+  (`runs/tvm_top_place_05.rst` lists what was tried).
+- The ECO's repair pass route ended with 1,326 markers. After DRT-1231
+  it calls the router again in the failed session, which keeps the
+  router's state from the failed call; the retry should continue in a
+  new session. 615 markers and 616 of its 896 hold buffers lie at
+  x 0 to 50 um, where hold on the quad inputs is repaired against a
+  clock insertion of about 895 ps.
+- Setup at SS: -45.7 ps on 129 endpoints of u_xbar.bus_data[0], from
+  -10.2 ps before the repair pass's route; flat timing gives -65.2 ps
+  at SS and hold -8.2 ps at FF.
+- Data-pin slew (83 pins over 320 ps at SS, on select nets of 20 to 28
+  loads), clock-pin slew at TT (2 pclk pins at 61.7 ps), and 176 M7
+  width markers (M7.W.2) not yet traced.
+- IR drop under review case R2-4 has been estimated (2.01% / 1.85% on
+  the grid of commit 037dfb3) and not run on the routed top.
+- The die-area goal: the locked goal gives the outline at freeze as
+  139,712 um2, and that unchanged outline is 139,712.03 um2.
 - `make signoff` has not yet run as one command from a clean checkout.
   From an empty build/ it needs the top's detailed route, which takes
   longer than a working session on its own; with the resumable route
   stage the same command, run again, continues where it stopped.
-- Hold inside the tile is thin at FF (+6.2 ps), and the top's flat
-  timing has not yet been run against the new views.
+- Hold inside the tile is thin at FF (+6.2 ps). The top's scan-shift
+  check has not been run on the netlist of tvm_top_eco_01, whose ECO
+  added hold buffers on scan paths.
 - The top's mutant figure (26 of 30) is exactly the bar. Two of the
   four survivors are equivalent and one is equivalent for a legal reset.
   The two that change only power cannot be seen by a testbench that
