@@ -220,12 +220,13 @@ as below, because their drops add.
 Share                               Limit      Measured, VDD / VSS   Run
 ==================================  =========  ====================  =====================
 Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03  
-Top, bumps to the tile straps       2.5%       9.99% / 14.70%        tvm_top_final_01
+Top, bumps to the tile straps       2.5%       1.55% / 1.81%         tvm_top_eco_01    
 Chip, above the M9 feed points      none       not analysed          n/a
 ==================================  =========  ====================  =====================
 
-The top's worst drop is 103 mV on VSS, in the spine at (230.04, 57.24) um,
-and is open (section 8).
+The top's worst drop under the sustained workload is 10.8 mV on VDD and
+12.7 mV on VSS (sign-off run of tvm_top_eco_01). Review case R2-4 has
+been estimated on the grid and not run on the routed top (section 8).
 
 6 Scan
 ======
@@ -349,33 +350,32 @@ check-flat-timing`` (section 8).
 ============
 
 The top is not signed off. The items below stay open, each with its
-figure and the run that measured it. The sign-off figures are those of
-the first full pass (tvm_top_final_01) until a routed top is signed
-off; the tile's leaf spread is closed (26.4 ps at SS, tvm_tile_route_03). They are kept in
-``signoff/pending`` while they are judged.
+figure and the run that measured it; the figures are those of the
+sign-off run on the routed top of tvm_top_eco_01 (flow of commit
+0f1e4cf) and of the project's checks on the same database. Hold, port
+skew, static IR drop under the sustained workload (1.55% VDD, 1.81%
+VSS), LVS and core skew (43.6 ps at SS, 45.1 ps at FF) pass there. The
+open items are kept in ``signoff/pending`` while they are judged.
 
 =============================  ==================================  ===========  =====================
 Item                           Figure                              Limit        Run
 =============================  ==================================  ===========  =====================
-Detailed routing               109 router markers after the        0            tvm_top_route_07
-                               router's schedule, in the intake's
-                               stretch (x 100 to 250 um)
-DRC                            spacing, bend, width, M2 to M6      0            tvm_top_final_01
-Setup, func SS                 -198.9 ps on 1,845 endpoints;       0 ps         tvm_top_final_01;
-                               -31.7 ps on 23 before the ECO's                  tvm_top_route_07 ECO
-                               route
-Hold, FF / SS                  -50.6 ps (211) / -23.0 ps (4)       0 ps         tvm_top_final_01
-Flat timing, func SS / FF      setup -198.9 ps, hold -62.9 ps      0 ps         tvm_top_final_01
-Port register off the mean     105.6 ps at SS                      50 ps        tvm_top_final_01
-Clock pin slew, TT             186 ps, 68 of 11,329 pins over      60 ps        tvm_top_final_01
-Data pin slew, SS              694 ps, 218 pins over               320 ps       tvm_top_final_01
-Static IR drop, top            9.99% VDD, 14.70% VSS               2.5%         tvm_top_final_01
-Core skew                      137.9 ps SS, 74.5 ps FF             100 ps       tvm_top_final_01
+Signal layers                  1,727 nets on M8                    M2 to M7     tvm_top_eco_01
+Detailed routing               1,326 router markers after the      0            tvm_top_eco_01
+                               ECO's repair pass
+DRC                            176 M7.W.2, 947 M8.S.4 / M8.S.5     0            tvm_top_eco_01
+Setup, func SS                 -45.7 ps on 129 endpoints           0 ps         tvm_top_eco_01
+Flat timing, func SS / FF      setup -65.2 ps, hold -8.2 ps        0 ps         tvm_top_eco_01
+Data pin slew, SS              376.7 ps, 83 pins over              320 ps       tvm_top_eco_01
+Clock pin slew, TT             61.7 ps, 2 of 11,438 pins           60 ps        tvm_top_eco_01
+IR drop, review case R2-4      2.01% / 1.85% estimated             2.5%         design review R2-4
+Die area goal                  139,712.03 um2                      139,712 um2  tvm_top_eco_01
 =============================  ==================================  ===========  =====================
 
-The worst hold path runs from scan_in[173] to a table register's SI,
-and hold was not repaired after global routing. Of the 218 slew misses,
-71 are SE pins on scan_en, which repair skips while scan_en is held by
-case analysis, and the rest are logic and output buffer pins. The views
-of section 7 will be written again from the database that closes these
-items.
+The setup misses are all on bits of the crossbar's bus 0 data. The
+slew misses are the far loads of select nets of 20 to 28 loads in the
+intake's stretch. Signals were given M8 when global routing on M2 to M7
+overflowed in the intake's stretch (tvm_top_route_05). The die is the
+outline at RTL freeze, 809.784 x 172.530 um; the goal gives it rounded
+down. The views of section 7 will be written again from the database
+that closes these items.
