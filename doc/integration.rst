@@ -185,13 +185,13 @@ FF      0.77 V        0 C
 The power of the sustained workload (four quads per cycle) and of idle
 (no open window, both clocks running) is given below, at TT.
 
-=======================================  ========  ===================================
-Figure                                   Power     Source
-=======================================  ========  ===================================
-Sustained, tiles from their own run      62.05 mW  tvm_top_final_01, sign-off
-Sustained, flat                          91.27 mW  tvm_top_final_01, check-idle-power
-Idle, flat                               11.59 mW  tvm_top_final_01, check-idle-power
-=======================================  ========  ===================================
+=======================================  =========  ===================================
+Figure                                   Power      Source
+=======================================  =========  ===================================
+Sustained, tiles from their own run      71.91 mW   tvm_top_eco_01, sign-off
+Sustained, flat                          102.44 mW  tvm_top_eco_01, check-idle-power
+Idle, flat                               19.66 mW   tvm_top_eco_01, check-idle-power
+=======================================  =========  ===================================
 
 5.2 Bump plan and IR drop
 -------------------------
@@ -370,6 +370,7 @@ Data pin slew, SS              376.7 ps, 83 pins over              320 ps       
 Clock pin slew, TT             61.7 ps, 2 of 11,438 pins           60 ps        tvm_top_eco_01
 IR drop, review case R2-4      2.01% / 1.85% estimated             2.5%         design review R2-4
 Die area goal                  139,712.03 um2                      139,712 um2  tvm_top_eco_01
+Idle power ratio               19.19% (clock 16.86 of 19.66 mW)    15%          tvm_top_eco_01
 =============================  ==================================  ===========  =====================
 
 The setup misses are all on bits of the crossbar's bus 0 data. The

@@ -246,10 +246,16 @@ registers and no unclocked or unannotated one. ``make check-skew``
 gives core skew 43.6 ps at SS and 45.1 ps at FF (limit 100 ps), the top
 registers from 827.3 to 847.5 ps and the tiles' from 850.8 to 870.8 ps
 at SS. ``make check-slvt`` gives 16.0% / 15.0% / 15.8% SLVT for the
-tile, the top and the whole (limit 28%).
+tile, the top and the whole (limit 28%). ``make check-scan-shift-top``
+shifted every one of the 208 chains (51,170 flops, the longest 293).
+``make check-idle-power`` fails: on the flat top at TT with the bench's
+activity the sustained window takes 102.44 mW (clock 49.99 mW) and the
+idle window 19.66 mW (clock 16.86 mW), a ratio of 19.19% against 15%;
+the first pass (tvm_top_final_01) gave 11.59 of 91.27 mW, 12.70%.
 
 Signoff/pending drops the rows of hold, port skew, IR drop, LVS shorts
-and core skew, and its other rows give the figures above.
+and core skew, gains one for idle power, and its other rows give the
+figures above.
 
 Next
 ====
@@ -261,3 +267,5 @@ Next
   setup through OCV on the unshared branches and hold buffers on the
   quad inputs.
 - Rebuffer the select nets over the slew limit.
+- Break the idle clock power down by tree part, the trim's delay
+  chains among them.

@@ -39,8 +39,9 @@ pins over 320 ps at SS), clock-pin slew at TT (2 pclk pins at
 specification routes signals on M2 to M7, and 1,326 router markers),
 DRC (M7 width and M8 spacing), the die-area goal (the unchanged outline,
 139,712.03 um2, against the locked 139,712) and the run record (the run
-was made without `--record`). Each open item is in `signoff/pending` or
-in the list below.
+was made without `--record`). The project's idle-power check gives
+19.19% against 15%. Each open item is in `signoff/pending` or in the
+list below.
 
 The route of tvm_top_route_07 ended the router's schedule with 109
 markers (`runs/tvm_top_route_07.rst`). Its post-route ECO now runs in
@@ -98,14 +99,14 @@ open are in `signoff/pending` or in the list that follows.
 | Core skew, tile and top registers | 100 ps | 43.6 ps SS, 45.1 ps FF | tvm_top_eco_01 (`make check-skew`), 0f1e4cf | met |
 | Top static IR drop, sustained workload | 2.5% | 1.55% VDD, 1.81% VSS | tvm_top_eco_01, 0f1e4cf | met |
 | Top static IR drop, review case R2-4 | 2.5% | 2.01% / 1.85% estimated on the grid of commit 037dfb3; not run on the routed top | `doc/design_review.rst` R2-4 | open |
-| Idle power ratio | 15% | 12.70% (11.59 of 91.27 mW, flat) | tvm_top_final_01 (`make check-idle-power`) | met on the first pass |
+| Idle power ratio | 15% | 19.19% (19.66 of 102.44 mW, flat; clock 16.86 mW of the idle figure) | tvm_top_eco_01 (`make check-idle-power`), 0f1e4cf | open |
 | Top power, sustained, TT | no limit | 71.91 mW | tvm_top_eco_01, 0f1e4cf | reported |
 | SLVT share, tile / top / overall | 28% | 16.0% / 15.0% / 15.8% | tvm_top_eco_01 (`make check-slvt`), 0f1e4cf | met |
 | Sustained input rate | 4.0 quads/cycle | 4.000 (random window order 4.000) | bench `workload`, 1953fad | met |
 | Latency, acceptance to set | 16 cycles | 16 (farthest tile), 13 (nearest) | `make check-latency`, 1953fad | met |
 | Tile outline | 2:1 at 54% | 2.000, 53.5% at floorplan | `make check-outline` | met |
 | Channels | at most 12 um | 6.05 um | `make check-outline` | met |
-| Scan chains | 350 flops | 237 (tile), 290 (top), every chain shifted | `make check-scan-shift`, `check-scan-shift-top` | met |
+| Scan chains | 350 flops | 237 (tile), 293 (top), every chain shifted | `make check-scan-shift`; `check-scan-shift-top` on tvm_top_eco_01 | met |
 | Mutants, top / tile | 85% | 86.7% (26 of 30, control 18 of 20) / 93% (28 of 30) | `signoff --only mutants`, 1953fad (top), e3e35b7 (tile) | met |
 | Root gates closed when idle (spec section 6) | within 10 edges | 8 edges, 543 checks, 0 violations | `make check-root-gate`, b83103b | met |
 | Coverage, top | 90% lines and branches | 100% / 100% | `signoff --only coverage`, 1953fad | met |
@@ -118,7 +119,7 @@ GDS with its hand-off views, the top through detailed routing and the
 ECO to a sign-off run in which hold, port skew, IR drop under the
 sustained workload, LVS, power and the other checks not listed below
 pass, and the project's own latency, four-state, SLVT, outline,
-scan-shift (every chain of both levels, on the netlists before
+scan-shift (every chain of both levels, the top's on the netlist of
 tvm_top_eco_01), leaf-spread, core-skew and root-gate checks.
 
 Open (figures of tvm_top_eco_01, flow of commit 0f1e4cf):
@@ -147,13 +148,17 @@ Open (figures of tvm_top_eco_01, flow of commit 0f1e4cf):
   the grid of commit 037dfb3) and not run on the routed top.
 - The die-area goal: the locked goal gives the outline at freeze as
   139,712 um2, and that unchanged outline is 139,712.03 um2.
+- Idle power: 19.66 of 102.44 mW (19.19%, limit 15%) on the flat top
+  with the bench's activity at TT, where the first pass gave 12.70%.
+  16.86 mW of the idle figure is clock power, in the top's tree that
+  keeps running while the tiles' root gates are closed. How much of it
+  the trim's delay chains take (they hold the top registers about
+  100 ps later to meet the tiles' taps) has not been measured.
 - `make signoff` has not yet run as one command from a clean checkout.
   From an empty build/ it needs the top's detailed route, which takes
   longer than a working session on its own; with the resumable route
   stage the same command, run again, continues where it stopped.
-- Hold inside the tile is thin at FF (+6.2 ps). The top's scan-shift
-  check has not been run on the netlist of tvm_top_eco_01, whose ECO
-  added hold buffers on scan paths.
+- Hold inside the tile is thin at FF (+6.2 ps).
 - The top's mutant figure (26 of 30) is exactly the bar. Two of the
   four survivors are equivalent and one is equivalent for a legal reset.
   The two that change only power cannot be seen by a testbench that
