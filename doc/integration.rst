@@ -317,31 +317,35 @@ plain SDC, an error, an object not found, a warning other than those
 named above, a port without a Liberty pin, a loaded net without
 parasitics or an unclocked register. The slack that the views give is
 listed below next to the sign-off's, in ps, for the sets of run
-tvm_top_final_01 and run tvm_tile_route_02 c.
+tvm_top_eco_01 and run tvm_tile_route_03 (the sign-off columns are the
+reports that ``make reports`` writes from each routed database,
+``runs/reports_tvm_top.rst`` and ``runs/reports_tvm_tile.rst``).
 
 ========  =====  ======  =========  =========  =========  =========
 Level     Mode   Corner  Setup      Setup,     Hold       Hold,
                          (views)    sign-off   (views)    sign-off
 ========  =====  ======  =========  =========  =========  =========
-tvm_top   func   SS      -198.9     -198.9     -23.0      -23.0
-tvm_top   func   TT      27.8       28.6       -42.7      -40.5
-tvm_top   func   FF      69.2       69.6       -52.6      -50.6
-tvm_top   shift  SS      1224.9     1224.9     -23.0      -23.0
-tvm_top   shift  TT      1430.4     1430.4     -42.7      -40.5
-tvm_top   shift  FF      1547.5     1547.5     -52.6      -50.6
-tvm_tile  func   SS      5.9        5.9        25.4       25.4
-tvm_tile  func   TT      243.3      243.3      14.4       14.4
-tvm_tile  func   FF      361.0      361.0      5.8        5.8
-tvm_tile  shift  SS      9005.9     9005.9     25.4       25.4
-tvm_tile  shift  TT      9243.3     9243.3     14.4       14.4
-tvm_tile  shift  FF      9361.0     9361.0     5.8        5.8
+tvm_top   func   SS      -45.7      -45.7      12.1       12.1
+tvm_top   func   TT      102.1      105.7      13.6       8.2
+tvm_top   func   FF      143.9      151.1      5.3        1.1
+tvm_top   shift  SS      1390.1     1390.1     12.1       12.1
+tvm_top   shift  TT      1560.7     1560.7     13.6       8.2
+tvm_top   shift  FF      1652.5     1652.5     5.3        1.1
+tvm_tile  func   SS      2.2        2.2        22.9       22.9
+tvm_tile  func   TT      237.7      237.7      12.2       12.2
+tvm_tile  func   FF      354.1      354.1      6.2        6.2
+tvm_tile  shift  SS      9002.2     9002.2     22.9       22.9
+tvm_tile  shift  TT      9237.7     9237.7     12.2       12.2
+tvm_tile  shift  FF      9354.1     9354.1     6.2        6.2
 ========  =====  ======  =========  =========  =========  =========
 
 The SDC can name one reference pin for each budget, and the register chosen
 is the one nearest the mean arrival at SS. At TT and FF the budgets
 therefore count from that register's arrival, which lies a few ps from those
-corners' mean, and the port paths read up to 2.2 ps apart from sign-off,
-which finds the mean at each corner. Because the top's views read the tiles
+corners' mean, and the port paths read apart from sign-off, which finds
+the mean at each corner: up to 2.2 ps on the sets of the first pass, and
+up to 7.2 ps (setup at FF) and 5.4 ps (hold at TT) on these, where that
+cause has not been traced path by path. Because the top's views read the tiles
 through their Liberty, as sign-off does, neither figure includes paths
 inside a tile. Flat timing across both levels is given by ``make
 check-flat-timing`` (section 8).
