@@ -108,6 +108,7 @@ open are in `signoff/pending` or in the list that follows.
 | Channels | at most 12 um | 6.05 um | `make check-outline` | met |
 | Scan chains | 350 flops | 237 (tile), 293 (top), every chain shifted | `make check-scan-shift`; `check-scan-shift-top` on tvm_top_eco_01 | met |
 | Mutants, top / tile | 85% | 86.7% (26 of 30, control 18 of 20) / 93% (28 of 30) | `signoff --only mutants`, 1953fad (top), e3e35b7 (tile) | met |
+| Hand-off views of both levels, read alone in OpenSTA | every mode and corner reads | passes; slack within 7.2 ps of the reports | `make handoff check-handoff`, tvm_top_eco_01 / tvm_tile_route_03, 6a75d95 | met |
 | Root gates closed when idle (spec section 6) | within 10 edges | 8 edges, 543 checks, 0 violations | `make check-root-gate`, b83103b | met |
 | Coverage, top | 90% lines and branches | 100% / 100% | `signoff --only coverage`, 1953fad | met |
 | Top size (logic cells) | 1.5 times the planned 50,000 | size check passed; 55,619 cells synthesized | tvm_top_eco_01, 0f1e4cf | met |
@@ -116,7 +117,7 @@ Closed: the specification and model, the full RTL of both levels at 14
 tiles (frozen), the testbench with every review case at any tile count,
 mutants and coverage above their bars, the tile from RTL to a signed-off
 GDS with its hand-off views, the top through detailed routing and the
-ECO to a sign-off run in which hold, port skew, IR drop under the
+ECO, with hand-off views of the routed top, to a sign-off run in which hold, port skew, IR drop under the
 sustained workload, LVS, power and the other checks not listed below
 pass, and the project's own latency, four-state, SLVT, outline,
 scan-shift (every chain of both levels, the top's on the netlist of
