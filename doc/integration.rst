@@ -365,8 +365,6 @@ open items are kept in ``signoff/pending`` while they are judged.
 Item                           Figure                              Limit        Run
 =============================  ==================================  ===========  =====================
 Signal layers                  1,727 nets on M8                    M2 to M7     tvm_top_eco_01
-Detailed routing               1,326 router markers after the      0            tvm_top_eco_01
-                               ECO's repair pass
 DRC                            176 M7.W.2, 947 M8.S.4 / M8.S.5     0            tvm_top_eco_01
 Setup, func SS                 -45.7 ps on 129 endpoints           0 ps         tvm_top_eco_01
 Flat timing, func SS / FF      setup -65.2 ps, hold -8.2 ps        0 ps         tvm_top_eco_01

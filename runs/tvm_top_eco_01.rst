@@ -236,8 +236,13 @@ goals        die_area_um2 139,712.03 against 139,712
 record       figures differ from those recorded for tvm_top_final_01
 ===========  ===============================================================
 
-The routing check passed its other five items on this database with
-the router's 1,326 markers.
+The routing check passed its other five items on this database.
+
+Read back in a new session (``read_db 5_4_eco.odb`` and the stage's
+``route_in_steps``, twelve threads), the router's incremental pass on
+the same database found no marker in 19.3 minutes, so no repair pass
+ran. The 1,326 markers were the count of the session that had called
+the router again after DRT-1231, not of the wires that it wrote.
 
 Project checks on the same database: ``make check-flat-timing`` gives
 func SS setup -65.2 ps (TNS -5.65 ns), func FF hold -8.2 ps (TNS

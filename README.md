@@ -18,7 +18,7 @@ the spine of a top level (`tvm_top`), two rows of seven tiles on a die of
 
 The picture shows the routed top of tvm_top_eco_01 after the ECO's
 repair pass and the final stage, with the fourteen tiles above and
-below the spine (1,326 router markers left, see below). The routed
+below the spine. The routed
 tile, the placed top, the first full pass, the congestion and marker
 maps and the IR map are in `runs/`.
 
@@ -36,7 +36,7 @@ power, and the project's core-skew check gives 43.6 ps at SS and
 129 endpoints, all in the crossbar's bus 0 data), data-pin slew (83
 pins over 320 ps at SS), clock-pin slew at TT (2 pclk pins at
 61.7 ps against 60 ps), routing (1,727 signal nets on M8, where the
-specification routes signals on M2 to M7, and 1,326 router markers),
+specification routes signals on M2 to M7),
 DRC (M7 width and M8 spacing), the die-area goal (the unchanged outline,
 139,712.03 um2, against the locked 139,712) and the run record (the run
 was made without `--record`). The project's idle-power check gives
@@ -61,7 +61,10 @@ setup from -50.6 to -10.2 ps and hold to its 10 ps margin before its
 route, with 896 hold buffers, 616 of them at the west edge where the
 quad inputs enter. Its route stopped once with DRT-1231, was called
 again in the same session, and stalled at 1,326 markers, 615 of them at
-that edge (`runs/tvm_top_eco_01_markers.png`); on that route setup is
+that edge (`runs/tvm_top_eco_01_markers.png`). Read back in a new
+session, the same database gave no marker in the router's incremental
+pass, so the count came from the router's state left by the failed
+call, not from the wires. On that route setup is
 -45.7 ps at SS and hold -0.5 ps at FF on the final stage's extraction.
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
@@ -88,7 +91,7 @@ open are in `signoff/pending` or in the list that follows.
 | Top, setup at SS, extracted (sign-off) | 0 ps | -45.7 ps, 129 of 25,197 endpoints, all u_xbar.bus_data[0]; -10.2 ps before the repair pass's route | tvm_top_eco_01, 0f1e4cf | open |
 | Top, hold at SS / FF, extracted (sign-off) | 0 ps | met in both modes; final stage +7.3 / -0.5 ps | tvm_top_eco_01, 0f1e4cf | met at sign-off |
 | Top, flat timing, func SS setup / FF hold | 0 ps | -65.2 / -8.2 ps (shift: met / -8.2 ps) | tvm_top_eco_01 (`make check-flat-timing`), 0f1e4cf | open |
-| Top, detailed routing | no markers | 1,326 after the repair pass (0 after the trim pass) | tvm_top_eco_01, 0f1e4cf | open |
+| Top, detailed routing | no markers | 0 in a new session's incremental pass (1,326 in the repair pass's own session) | tvm_top_eco_01, 0f1e4cf | met; the stage's count is open |
 | Top, signal layers | M2 to M7 | 1,727 nets on M8 | tvm_top_eco_01, 0f1e4cf | open |
 | Top die area goal | 139,712 um2 | 139,712.03 um2 (outline at freeze) | tvm_top_eco_01 | open |
 | Top, DRC | no violations | 176 M7 width (M7.W.2), 947 M8 spacing (M8.S.4, M8.S.5) | tvm_top_eco_01, 0f1e4cf | open |
@@ -133,12 +136,13 @@ Open (figures of tvm_top_eco_01, flow of commit 0f1e4cf):
   beside its M8 straps (not traced further).
   Routing on M2 to M7 again needs the intake's congestion solved
   (`runs/tvm_top_place_05.rst` lists what was tried).
-- The ECO's repair pass route ended with 1,326 markers. After DRT-1231
-  it calls the router again in the failed session, which keeps the
-  router's state from the failed call; the retry should continue in a
-  new session. 615 markers and 616 of its 896 hold buffers lie at
-  x 0 to 50 um, where hold on the quad inputs is repaired against a
-  clock insertion of about 895 ps.
+- The ECO's repair pass counted 1,326 markers at the end of its route.
+  After DRT-1231 it calls the router again in the failed session, which
+  keeps the router's state from the failed call; read back in a new
+  session, the database gave no marker. The retry should continue in a
+  new session, so that the stage's own count holds. 616 of the 896 hold
+  buffers lie at x 0 to 50 um, where hold on the quad inputs is repaired
+  against a clock insertion of about 895 ps.
 - Setup at SS: -45.7 ps on 129 endpoints of u_xbar.bus_data[0], from
   -10.2 ps before the repair pass's route; flat timing gives -65.2 ps
   at SS and hold -8.2 ps at FF.
