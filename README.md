@@ -66,6 +66,9 @@ session, the same database gave no marker in the router's incremental
 pass, so the count came from the router's state left by the failed
 call, not from the wires. On that route setup is
 -45.7 ps at SS and hold -0.5 ps at FF on the final stage's extraction.
+In this build the trim pass ran by hand on the first ECO's database,
+with the arguments of `flow/top.mk`; a clean build runs it on the
+route itself, so its databases will differ.
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
