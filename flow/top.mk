@@ -64,7 +64,7 @@ $(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP
 # changed route.tcl resumes the route rather than starting it anew.
 $(eval $(call top_stamp_rule,route_start,$(TOP_STAMPS)/grt_repair.hash,$(TOP_DIR)/corners.tcl,Detailed routing))
 $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/route_start.hash,$(TOP_DIR)/route.tcl $(TOP_DIR)/route_steps.tcl,))
-$(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
+$(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl eco_procs.tcl eco_route.tcl eco_check.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
 $(eval $(call top_stamp_rule,eco2,$(TOP_STAMPS)/eco.hash,$(TOP_DIR)/eco.tcl,))
 $(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco2.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
@@ -161,12 +161,30 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_RESULTS)/5_1_grt.od
 
 # The clock tree is trimmed on the routed database with extracted
 # parasitics, and the changed nets are routed again.
+#
+# Each ECO pass is a repair session (eco.tcl), route sessions
+# (eco_route.tcl) and a check session (eco_check.tcl). A route
+# session that meets DRT-1231 writes its database and asks for a new
+# session, up to four in all.
+define top_eco_pass
+	rm -f $(TOP_RESULTS)/$(3).odb $(TOP_RESULTS)/$(3)_work.odb $(TOP_WORK)/reports/asap7/tvm_top/base/$(3)_route_sessions.txt
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_PASS=$(1) ECO_IN=$(2) ECO_OUT=$(3).odb
+	status=$(TOP_WORK)/reports/asap7/tvm_top/base/$(3)_route_status.txt; \
+	for session in 1 2 3 4; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco_route.tcl RUN_LOG_NAME_STEM=$(3)_route_$$session ECO_OUT=$(3).odb || exit 1; \
+	  cat $$status >> $(TOP_WORK)/reports/asap7/tvm_top/base/$(3)_route_sessions.txt || exit 1; \
+	  if grep -q '^routed' $$status; then break; fi; \
+	done; \
+	grep -q '^routed' $$status || { echo "top $(3): no route session ended routed"; exit 1; }
+	mv $(TOP_RESULTS)/$(3)_work.odb $(TOP_RESULTS)/$(3).odb
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco_check.tcl RUN_LOG_NAME_STEM=$(3)_check ECO_PASS=$(1) ECO_IN=$(2) ECO_OUT=$(3).odb \
+	  || { rm -f $(TOP_RESULTS)/$(3).odb; exit 1; }
+endef
+
 top-eco: $(TOP_RESULTS)/5_3_eco.odb
 
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/5_route.odb
-	rm -f $@
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_PASS=trim ECO_IN=5_route.odb ECO_OUT=5_3_eco.odb
-	test -s $@
+	$(call top_eco_pass,trim,5_route.odb,5_3_eco)
 
 # The first ECO pass trims the clock tree; the second repairs setup
 # and hold on the first pass's extracted route (eco.tcl says why the
@@ -174,9 +192,7 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/5_route.odb
 top-eco2: $(TOP_RESULTS)/5_4_eco.odb
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco2.hash | $(TOP_RESULTS)/5_3_eco.odb
-	rm -f $@
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=repair ECO_IN=5_3_eco.odb ECO_OUT=5_4_eco.odb
-	test -s $@
+	$(call top_eco_pass,repair,5_3_eco.odb,5_4_eco)
 
 top-final: $(TOP_RESULTS)/6_final.gds
 

@@ -7,12 +7,13 @@ set results    $::env(RESULTS_DIR)
 set reports    $::env(REPORTS_DIR)
 set script_dir [file dirname [info script]]
 set eco_in     $results/$::env(ECO_IN)
-set eco_out    $results/$::env(ECO_OUT)
+set eco_work   $results/[file rootname $::env(ECO_OUT)]_work.odb
 set eco        $reports/[file rootname $::env(ECO_OUT)]
 
 source $::env(PLATFORM_TCL)
 source $script_dir/corners.tcl
 source $script_dir/route_steps.tcl
+source $script_dir/eco_procs.tcl
 read_db $eco_in
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -47,22 +48,6 @@ set trim_pass [expr {$eco_pass eq "trim" && $::env(ECO_CLOCK_TRIM)}]
 # Procedures
 # ==============================================================
 
-# extract_parasitics rewrites the wires that it reads, and a database
-# written after it has lost the router's patches. Extraction therefore
-# runs in a session of its own on a written database, and this
-# session only reads the SPEF, once for each corner.
-proc extract_corners {db spef} {
-    set commands [join [list \
-        "read_db $db" \
-        "define_process_corner -ext_model_index 0 X" \
-        "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
-        "write_spef $spef"] \n]
-    exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit << $commands >@ stdout 2>@ stderr
-    foreach corner {SS FF} {
-        read_spef -corner $corner $spef
-    }
-}
-
 # Wire capacitance of the clock nets with a load, in farads
 proc clock_wire_capacitance {} {
     set total 0.0
@@ -73,34 +58,6 @@ proc clock_wire_capacitance {} {
         set total [expr {$total + [$sta_net wire_capacitance [sta::cmd_scene] max]}]
     }
     return $total
-}
-
-proc timing_figures {} {
-    foreach corner {SS FF} {
-        dict set figures setup_wns_${corner}_ps [worst_slack -max -scene $corner]
-        dict set figures setup_tns_${corner}_ps [total_negative_slack -max -scene $corner]
-        dict set figures hold_wns_${corner}_ps  [worst_slack -min -scene $corner]
-        dict set figures hold_tns_${corner}_ps  [total_negative_slack -min -scene $corner]
-    }
-    dict set figures setup_endpoints [sta::endpoint_violation_count max]
-    dict set figures hold_endpoints  [sta::endpoint_violation_count min]
-    dict set figures slew_violations [sta::max_slew_violation_count]
-    dict set figures cap_violations  [sta::max_capacitance_violation_count]
-    return $figures
-}
-
-proc write_summary {file before repaired after counts} {
-    set summary [open $file w]
-    puts $summary [format "%-20s %10s %10s %10s" figure before repair after]
-    dict for {name value} $before {
-        set columns [list [format %.1f $value] [format %.1f [dict get $repaired $name]]]
-        lappend columns [expr {[dict exists $after $name] ? [format %.1f [dict get $after $name]] : "-"}]
-        puts $summary [format "%-20s %10s %10s %10s" $name {*}$columns]
-    }
-    dict for {name value} $counts {
-        puts $summary [format "%-20s %10s" $name $value]
-    }
-    close $summary
 }
 
 # Size, and the pin shapes and obstructions on routing and cut
@@ -377,124 +334,22 @@ if {[info exists ::env(ECO_SKIP_DETAILED_ROUTE)] && $::env(ECO_SKIP_DETAILED_ROU
 }
 
 # ==============================================================
-# Detailed route
+# Hand-over to the route
 # ==============================================================
-# The router can stop with DRT-1231 (a pin without access point) on
-# a net that the repair never touched. The wires of each such net are
-# removed as well, and the router is run again.
+# The detailed route runs in sessions of its own (eco_route.tcl):
+# after DRT-1231, a second router call in the same session counted
+# 1,326 markers on a database that a new session's router found clean
+# (run tvm_top_eco_01). This session therefore writes the database
+# with its global-route guides, and eco_check.tcl extracts and judges
+# the routed result. The router judges read-back wires of nets with a
+# non-default rule against rails and pins (route_steps.tcl), so the
+# rule is taken off first.
 
-# The router judges read-back wires of nets with a non-default rule
-# against rails and pins (route_steps.tcl), so the rule is taken off
-# before the router runs on this routed database.
 dict set counts ndr_nets_cleared [clear_nondefault_rules]
-set access_retries 0
-while {1} {
-    set arguments [list detailed_route \
-        -output_drc           ${eco}_drc.rpt \
-        -droute_end_iter      $::env(DETAILED_ROUTE_END_ITER) \
-        -drc_report_iter_step 10 \
-        -verbose              1]
-    if {![catch {tee -variable route_log $arguments} message]} break
-    set pins [lsort -unique [lmap {line name} [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log] {set name}]]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $access_retries >= 3} {
-        error "eco: detailed routing stopped ($message) after $access_retries access retries"
-    }
-    set nets {}
-    foreach name $pins {
-        if {[string match PIN/* $name]} {
-            set term [$block findBTerm [string range $name 4 end]]
-        } else {
-            set term [$block findITerm $name]
-        }
-        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            lappend nets [$term getNet]
-        }
-    }
-    set cleared [destroy_wires $nets]
-    if {$cleared == 0} {
-        error "eco: DRT-1231 on [llength $pins] pins whose nets have no wires left to remove"
-    }
-    incr access_retries
-    incr rerouted $cleared
-    puts "eco: DRT-1231 on [llength $pins] pins, wires of $cleared more nets removed, access retry $access_retries"
-}
+write_db $eco_work
 
-set markers [drt::detailed_route_num_drvs]
-set reported 0
-if {[file exists ${eco}_drc.rpt]} {
-    set drc [open ${eco}_drc.rpt]
-    set reported [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-}
-if {$reported != $markers} {
-    error "eco: the router counts $markers markers and ${eco}_drc.rpt lists $reported"
-}
-
-global_connect
-check_placement -verbose
-report_design_area
-write_db $eco_out
-
-# ==============================================================
-# Timing after
-# ==============================================================
-
-extract_corners $eco_out $results/[file rootname $::env(ECO_OUT)].spef
-set after [timing_figures]
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${eco}_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > ${eco}_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${eco}_electrical.rpt
-
-dict set counts nets_rerouted  $rerouted
-dict set counts access_retries $access_retries
-dict set counts router_markers $markers
-dict set counts minutes        [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
-write_summary ${eco}_summary.txt $before $repaired $after $counts
-
-# ==============================================================
-# Misses
-# ==============================================================
-# Sign-off judges the result, so a miss is listed in the summary and
-# the database is kept for the final stage. Hold must be met after
-# routing, and setup must not fall below its value before the ECO.
-
-set misses {}
-set route_markers 0
-set route_summary $reports/[file rootname $::env(ECO_IN)]_summary.txt
-if {[file exists $route_summary]} {
-    set summary [open $route_summary]
-    regexp -line {^router_markers\s+([0-9]+)} [read $summary] -> route_markers
-    close $summary
-}
-if {$markers > $route_markers} {
-    lappend misses "router markers up from $route_markers to $markers"
-}
-# A trim pass leaves setup and hold to the repair pass after it.
-foreach corner [expr {$eco_pass eq "repair" ? {SS FF} : {}}] {
-    set hold [dict get $after hold_wns_${corner}_ps]
-    if {$hold < 0} {
-        lappend misses [format "hold WNS %.1f ps at %s" $hold $corner]
-    }
-    set setup [dict get $after setup_wns_${corner}_ps]
-    set floor [expr {min(0.0, [dict get $before setup_wns_${corner}_ps])}]
-    if {$setup < $floor - 0.05} {
-        lappend misses [format "setup WNS %.1f ps at %s, below %.1f ps" $setup $corner $floor]
-    }
-}
-foreach name {slew_violations cap_violations} {
-    if {[dict get $after $name] > [dict get $before $name]} {
-        lappend misses "$name up from [dict get $before $name] to [dict get $after $name]"
-    }
-}
-
-set summary [open ${eco}_summary.txt a]
-if {[llength $misses] > 0} {
-    foreach miss $misses {
-        puts $summary "miss               $miss"
-        puts "eco: miss, $miss"
-    }
-} else {
-    puts $summary "miss               none"
-    puts "eco: $eco_pass pass, [llength $added] cells added, $markers markers, no miss"
-}
-close $summary
+set figures [open ${eco}_figures.txt w]
+puts $figures [list before $before repaired $repaired counts $counts start $start]
+close $figures
+write_summary ${eco}_summary.txt $before $repaired {} $counts
+puts "eco: $eco_pass pass written for routing, $rerouted nets to route"
