@@ -108,9 +108,12 @@ export CLOCK_MERGE_UM        = 40
 
 # Delay chains of this buffer balance the branches, the tile tree's
 # taps and the two trees' roots (clock_balance.tcl), one buffer for
-# each step of skew.
-export CLOCK_DELAY_BUFFER    = BUFx12f_ASAP7_75t_L
-export CLOCK_BALANCE_STEP_PS = 17
+# each step of skew. Chains of BUFx12f drew 11.1 of the 19.7 mW of
+# idle power in run tvm_top_eco_01, because they sit ahead of the
+# clock gates. BUFx3 gives 19.5 ps a stage at SS and draws 0.11 uW
+# per ps of delay at TT, against 17.9 ps and 0.38 uW for BUFx12f.
+export CLOCK_DELAY_BUFFER    = BUFx3_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS = 20
 
 # ==============================================================
 # Timing repair

@@ -62,7 +62,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Tiles
 # ==============================================================
 # Stacked vias join the M9 straps to each tile's M6 straps where
-# they cross.
+# they cross. A full array under a 1.6 um M9 strap leaves M7 landings
+# 1.54 um wide, and M7 may be at most 0.64 um wide across its
+# direction (M7.W.2, 176 markers in run tvm_top_eco_01), so each stack
+# keeps four columns of cuts.
 #
 # The grid's halo is one row short of the placement halo. The rows
 # start exactly at the placement halo, so with the same halo the
@@ -73,6 +76,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 set grid_halo_y [expr {$::env(TOP_HALO_Y) - $row_height}]
 define_pdn_grid -name tile -macro -cells $::env(TOP_TILE_MASTER) -voltage_domains CORE \
     -halo [list $::env(TOP_HALO_X) $grid_halo_y $::env(TOP_HALO_X) $grid_halo_y]
-add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 pdngen
