@@ -3,7 +3,7 @@
 // ==============================================================
 
 module tvm_top #(
-  parameter  int NUM_TILES        = 14,
+  parameter  int NUM_TILES        = 12,
   localparam int TILE_SCAN_CHAINS = 12,
   localparam int TOP_SCAN_CHAINS  = 40,
   localparam int SCAN_CHAINS      = NUM_TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS

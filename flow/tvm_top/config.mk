@@ -36,7 +36,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 export TOP_TILE_MASTER   = tvm_tile
 export TOP_CHANNEL       = 6.0
-export TOP_SPINE_HEIGHT  = 60.0
+export TOP_SPINE_HEIGHT  = 89.1
 export TOP_CORE_MARGIN   = 1.08
 export TOP_HALO_X        = 3.0
 export TOP_HALO_Y        = 1.08
@@ -67,14 +67,11 @@ export PLACE_PAD_SITES    = 0
 # repair after the tree gives each path one pass only. Placement
 # repairs every path to this margin.
 export PLACE_SETUP_MARGIN_PS = 80
-# The spine's horizontal layers set its capacity: at global route
-# with M2 to M7, the tracks over x = 125 to 225 um overflowed on M2,
-# M4 and M6 together across the spine's whole height (t05b, 400
-# overflows), and the router left most of its markers there. M8 is
-# the one horizontal layer below the bumps, and with it global
-# routing had no overflow at the same adjustments.
+# Signals route on M2 to M7, so the spine's M2, M4 and M6 carry all
+# of the top's horizontal wiring (section 4.2 of the specification
+# derives the spine's height from it).
 export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M8
+export MAX_ROUTING_LAYER  = M7
 
 # ==============================================================
 # Clock tree
@@ -136,10 +133,12 @@ export REPAIR_PASSES         = 1
 # With 0.10 on every layer, global routing filled M2 to M4 over the
 # intake to 80 to 100% (tvm_top_route_04), and the first detailed
 # route left 96,896 markers there, mostly shorts and end-of-line
-# spacing on M2 at the cells' pins (tvm_top_final_01). M2 to M4 keep
-# half, 30% and 25% of their tracks for pin access, so that global
-# routing overflows where the router would fail.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.50 M3 0.30 M4 0.25 M5 0.10 M6 0.10 M7 0.10 M8 0.10
+# spacing on M2 at the cells' pins (tvm_top_final_01). At 0.50, 0.30
+# and 0.25 on M2 to M4 global routing showed no overflow where the
+# router of tvm_top_route_06 then failed, and at these values it
+# overflowed exactly there (tvm_top_place_05), so they are the ones
+# that predict the router. The placer reads them too.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.15 M6 0.15 M7 0.15
 
 # ==============================================================
 # Repair at global route

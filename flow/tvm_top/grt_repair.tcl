@@ -35,6 +35,9 @@ estimate_parasitics -global_routing
 # ==============================================================
 # As after the tree, every pin is held to the library's 320 ps for
 # repair, since the tiles' input pins carry no limit of their own.
+# The extracted slews of the routed top reached 377 ps on select nets
+# that repair had left below 288 ps here (run tvm_top_eco_01, 83
+# pins over 320 ps), so repair keeps a margin of 20%.
 
 set_max_transition 320 [current_design]
 
@@ -44,7 +47,7 @@ source $script_dir/clock_balance.tcl
 set clock_masters [clock_balance::clock_masters]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 
@@ -52,7 +55,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(CT
 # 244 um net on one buffer with 1,385 ps of slew, so the electrical
 # limits are repaired again after it.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 # Hold was repaired after the tree. Its repair here reroutes every net
 # it changes, and made no progress in 5 to 13 minutes, so it runs only

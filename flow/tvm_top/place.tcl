@@ -28,6 +28,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 if {$::env(PLACE_PAD_SITES) > 0} {
     set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
 }
