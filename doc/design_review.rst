@@ -155,3 +155,136 @@ covered by the test or run named.
        tiles 0 to 3 at 7.35 mW, reads 2.01% VSS and 1.85% VDD. The top's
        sign-off gives every tile one power, so this case is not yet judged
        by sign-off on a routed top (open)
+
+3 Review of the change to 12 tiles
+==================================
+
+NUM_TILES changed from 14 to 12 and the spine from 60 to 89.1 um
+(marker specification, sections 4.2 and 8). Because this changes the
+architecture, the cases below were worked through the 12-tile design in
+the same way. A case that holds is listed with severity none, with the
+reason, because it must still be run on the 12-tile top.
+
+.. list-table:: Review of the change to 12 tiles
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - [AAAA][BBBB][CCCC][DDDD] and the sustained workload at 12 tiles.
+       Four quads per cycle need four different tiles in each cycle, and
+       the queue holds ten entries of the last four windows whatever the
+       tile count. The workload opens NUM_TILES windows, 12 in place of
+       14, with at most four quads of one window in any 16.
+     - none
+     - The issue queue, the payload columns and the rate condition do not
+       depend on NUM_TILES above four.
+     - bench ``workload`` at 12 tiles (FIGURE quads_per_cycle, limit 4.0),
+       not yet run. The figure at 14 tiles was 4.000
+   * - R3-2
+     - A source keeps 13 windows open, as the 14-tile top allowed. The
+       13th open is dropped with DROP_NO_TILE and OPEN_NO_TILE, and every
+       quad of its window is dropped as not open while quad_ready stays
+       high, so the rate holds and the window's records are lost.
+     - moderate
+     - None in the design, whose outcome is specified (interface
+       specification, section 3.3) and whose CONFIG[4:0] reads 12. The
+       integration notes (section 1) limit the source to 12 open windows.
+     - bench ``registers`` (NUM_TILES + 1 opens, one turned away), at 12
+       tiles not yet run
+   * - R3-3
+     - Crossbar at 12 tiles. The spine has three segments of four tiles,
+       where at 14 the last held tiles 12 and 13 alone. Tile numbers 12
+       to 15 fit the 4-bit slot tile but are never issued, because the
+       free-tile search covers NUM_TILES bits. Segment 2 takes its wake
+       from the bus register of segment 0, as segment 3 took it from
+       segment 1. STATUS[15:12] reads 0.
+     - none
+     - Every select compares with its own tile number, and no segment
+       loses the stage that its wake comes from.
+     - ``checks/check_latency.py`` at 12 tiles sets blocks in each of
+       tiles 0 to 11 through its select. Bench ``commands``, ``mixed``
+       and ``lod`` rotate over the 12 tiles, not yet run
+   * - R3-4
+     - Drain at 12 tiles. The reservation register shrinks from 11 to 9
+       bits, and a record of segment s reaches the east end
+       2 x (2 - s) + 4 cycles after its grant. A grant to tile 0 on cycle
+       g and one to tile 8 on cycle g + 4 would meet at the east end on
+       g + 8, and the reservation of cycle g + 8 refuses the second. The
+       drop sums hold 12 x 31 = 372, below the 9-bit limit of 511.
+     - none
+     - The round trip and the reservation width follow NUM_SEGMENTS in
+       the RTL, so no merge on the return bus can collide.
+     - bench ``drain`` (pulses, then held high) and ``mixed`` (random
+       ready) at 12 tiles, not yet run
+   * - R3-5
+     - Latency with one segment fewer. The farthest bus register is
+       that of segment 2, so the farthest tiles set on edge 15 and the
+       nearest on edge 13 (limit 16). The deepest tile enters reset on
+       edge 7, within the 8 edges that the minimum reset allows.
+     - none
+     - The latency falls by one cycle. The minimum reset stays at 48 clk
+       periods, which also covers 13 to 16 tiles.
+     - ``checks/check_latency.py`` at 12 tiles on the RTL of commit
+       3ae5c08: 15 edges for tiles 8 to 11, 13 for tiles 0 to 3.
+       Bench ``resets`` at the minimum length, at 12 tiles not yet run
+   * - R3-6
+     - Scan at 12 tiles. SC falls from 208 to 184, and the pclk chain
+       moves from scan_in[207] to scan_in[183]. A script that named bit
+       207 would match nothing, or would time the pclk chain on clk. The
+       top's 10,632 flops need 31 chains of 350, and the top keeps 40.
+       The north edge holds 185 scan pins (six tiles of 24, 40 top
+       inputs and scan_en) over 693.6 um.
+     - none
+     - The functional SDC takes the pclk chain as the last bit of the
+       port, and the pin and stitch scripts count the chains from the
+       ports, so no script names a bit. The 12-tile floorplan of trial
+       A6 placed all 368 scan pins.
+     - ``make check-scan-shift-top`` and the scan targets of CI's
+       floorplan check on the 12-tile top, not yet run
+   * - R3-7
+     - Clock tree on the shorter, taller spine. Each of the eight
+       register-tree stations serves 86.4 um of spine in place of 101 um,
+       over 89.1 um of height in place of 60.2 um. The tile tree has six
+       columns, three in each half, and no centre column. Each tap, 2 um
+       above the centre line, drives its column's pins 42.6 and 46.5 um
+       away, against 28.1 and 32.1 um, so its wire grows from about 60
+       to 89 um.
+     - minor
+     - None before the tree is built. Each half keeps three columns, and
+       the difference between a tap's two pins stays at 4 um.
+     - clock slew and core skew (``make check-skew``) on the clock tree
+       of the 12-tile top, not yet built
+   * - R3-8
+     - Port budgets on the shorter spine. The tile's 300 ps input budget
+       allows up to 120 um of wire from a select to the tile pins, and
+       the route from the spine's centre line to either row's port edge
+       grows from 30.1 to 44.6 um. The quad stream pins spread over
+       87.1 um of the west edge in place of 58.2 um. Paths that cross
+       the die in one cycle, such as done_valid from the drain to the
+       intake, become 116 um shorter.
+     - minor
+     - None. Trial A6 (run record tvm_top_place_06) met setup after
+       placement by +23.9 ps with ideal clocks, with the paths into the
+       tile pins timed on the tile's view.
+     - the sign-off's port budgets on the routed 12-tile top, not yet run
+   * - R3-9
+     - IR drop on the taller die. Bumps whose whole pad lies on the die
+       give 56 VDD and 39 VSS bumps, against 48 and 48 at 14 tiles, and
+       VSS was already the worse rail (1.81% against 1.55%, run
+       tvm_top_eco_01). Each VSS bump now serves 3,580 um2 of die in
+       place of 2,910 um2, and the north tile row reaches 50 um beyond
+       its nearest VSS bumps, as the south row already did. The bump
+       file ``signoff/tvm_top_power.toml``
+       still holds the 14-tile bumps, and 36 VDD and 54 VSS of its feed
+       points lie east of the 12-tile die's edge at 693.576 um.
+     - serious
+     - ``make top-bumps`` must write the bump file again from the
+       12-tile floorplan (336 VDD and 234 VSS points) before any IR run.
+       No fix is made to the grid until the VSS drop has been analysed.
+     - static IR of the sign-off on the routed 12-tile top, with review
+       case R2-4 on the same grid, not yet run

@@ -10,22 +10,29 @@ Niaouli-TVM integration notes
 ========
 
 Niaouli-TVM is the texel-space visibility marker of one shader engine. It
-is delivered as the hardened block ``tvm_top``, 809.784 x 172.53 um on
-ASAP7, which holds NUM_TILES = 14 copies of the hardened tile ``tvm_tile``
-(110.16 x 55.08 um) in two rows on a central spine. The quad stream enters
-on the west edge, the work records and the APB3 slave leave on the east
-edge, and the scan pins sit on the north and south edges. Signals route on
-M2 to M8. M8 also carries power straps along the spine, and M9 carries the
-power mesh, whose straps are the block's supply pins.
+is delivered as the hardened block ``tvm_top``, 693.576 x 201.42 um on
+ASAP7, which holds NUM_TILES = 12 copies of the hardened tile ``tvm_tile``
+(110.16 x 55.08 um) in two rows of six on a central spine. The quad stream
+enters on the west edge, the work records and the APB3 slave leave on the
+east edge, and the scan pins sit on the north and south edges. Signals
+route on M2 to M7. M8 and M9 carry the power mesh, and the M9 straps are
+the block's supply pins. At most 12 windows can be open at once. A
+further open is dropped and counted (interface specification, section
+3.3), so the source must close a window before it opens another.
 
 The function, formats and registers are defined in the interface
 specification, and the structure and budgets in the marker specification.
-The figures below come from the first full pass of the top (run
-tvm_top_final_01, routed on M2 to M7) and from the signed-off tile (run
-tvm_tile_route_02 c). The flow of later runs routes on M2 to M8, and a
-routed top of that flow has not yet been extracted.
-The top is not signed off, and the items that stay open are listed in
-section 8.
+The outline, pin positions, supply straps, bumps and scan ports below are
+those of the 12-tile floorplan (trial A6, run record tvm_top_place_06).
+The 12-tile top has not yet been routed. Its layout figures (insertion
+delay, skew, IR drop, power, slack and chain lengths) are therefore
+given from the 14-tile top, 809.784 x 172.530 um, of its first full pass
+(run tvm_top_final_01) and its ECO run (tvm_top_eco_01), and every table
+that holds them says so. They will be replaced by those of the 12-tile
+top once it is routed. The tile's figures come from its own runs
+(tvm_tile_route_02 c and tvm_tile_route_03), which the change of tile
+count does not affect. The top is not signed off, and the items that
+stay open are listed in section 8.
 
 2 Ports and budgets
 ===================
@@ -33,7 +40,7 @@ section 8.
 The ports are listed in the interface specification, section 2. Their
 placement and timing at the block boundary are given below. Pin
 positions are in um from the die's lower left corner, and the spine runs
-from y = 57 to 116 um.
+from y = 56.16 to 145.26 um.
 
 =============  ====================================  =====  =========  ===========
 Interface      Ports                                 Edge   Layers     Clock
@@ -43,9 +50,9 @@ Core reset     rst_n                                 west   M4         clk
 Work records   rec_valid, rec_data, rec_ready        east   M4         clk
 APB            apb_*                                 east   M4         pclk
 APB reset      presetn                               east   M4         pclk
-Clocks         clk (west), pclk (east), y = 86.29    both   M6         n/a
+Clocks         clk (west), pclk (east), y = 100.69   both   M6         n/a
 Scan           scan_in, scan_out                     N, S   M7         clk, pclk
-Scan enable    scan_en, x = 404.88                   north  M7         static
+Scan enable    scan_en, x = 346.77                   north  M7         static
 =============  ====================================  =====  =========  ===========
 
 Budgets apply in the functional mode and count from the mean clock
@@ -75,7 +82,7 @@ its clock from the pin to its synchronizer, with no hold check, because
 it is asserted asynchronously. quad_ready leaves a register, and
 rec_ready drives the output register's load enable directly. The scan
 budgets are 40% of the clock period of the chain, which gives the chain
-on pclk (scan_in[207] and scan_out[207]) 4 ns in both modes.
+on pclk (scan_in[183] and scan_out[183]) 4 ns in both modes.
 
 3 Clocks
 ========
@@ -92,8 +99,8 @@ pclk   10 ns           10 ns          30 ps / 8 ps
 
 The block contains a clock tree from each clock pin. The insertion delay
 from each pin to the mean arrival at the block's registers, and the skew
-seen at the registers behind the ports, are given below (run
-tvm_top_final_01, routed and extracted).
+seen at the registers behind the ports, are given below for the 14-tile
+top (run tvm_top_final_01, routed and extracted).
 
 =======================================  ========  ========  ========  ========
 Figure                                   SS        TT        FF        Limit
@@ -110,9 +117,9 @@ budgets of section 2 to hold, the chip's port registers must be clocked
 at the block's mean arrival. The chip's tree must therefore bring clk to
 the block's pin one insertion delay ahead of the chip's port registers.
 
-The worst clk port register is u_drain.event_record, the only one of
-1,387 over its limit. Core skew is measured by ``make check-skew`` across
-the port registers of both levels.
+In that run the worst clk port register is u_drain.event_record, the
+only one of 1,387 over its limit. Core skew is measured by ``make
+check-skew`` across the port registers of both levels.
 
 Each tile is clocked at its clk pin, and its insertion delay is fixed
 as a target before the top is built (293 ps at SS, within 10 ps). The
@@ -160,15 +167,15 @@ in the interface specification, section 9.
 
 The block has one supply, VDD, and one ground, VSS, with no power
 switch. Both pins are straps on M9 across the whole die height, from
-y = 1.071 to 171.459 um, as listed below. The M8 straps below them run
-east to west at the same pitch, and each tile's M6 straps are joined to
+y = 1.071 to 200.349 um, as listed below. The M8 straps below them run
+east to west along the spine, and each tile's M6 straps are joined to
 the M9 straps by stacked vias.
 
 ====  =====  ======  =====  =====================  ============================
 Net   Layer  Width   Pitch  Straps                 First and last centre (x)
 ====  =====  ======  =====  =====================  ============================
-VDD   M9     1.6 um  10 um  81                     8.58 um, 808.58 um
-VSS   M9     1.6 um  10 um  81                     3.58 um, 803.58 um
+VDD   M9     1.6 um  10 um  69                     8.58 um, 688.58 um
+VSS   M9     1.6 um  10 um  69                     3.58 um, 683.58 um
 ====  =====  ======  =====  =====================  ============================
 
 The supply voltages of the corners are given below. Power and IR drop are
@@ -183,7 +190,8 @@ FF      0.77 V        0 C
 ======  ============  ===========
 
 The power of the sustained workload (four quads per cycle) and of idle
-(no open window, both clocks running) is given below, at TT.
+(no open window, both clocks running) is given below, at TT, for the
+14-tile top.
 
 =======================================  =========  ===================================
 Figure                                   Power      Source
@@ -200,14 +208,24 @@ Each rail is fed from bumps on a 50 um grid, whose VSS grid is offset by
 25 um in both directions from the VDD grid. Each bump has a 16 um pad over
 two M9 straps of its rail. The IR analysis feeds each bump as three
 points on each of those straps (``signoff/tvm_top_power.toml``, written by
-``make top-bumps``). The bump positions are given below.
+``make top-bumps``). The bump positions that ``make top-bumps`` gives on
+the 12-tile floorplan are listed below.
 
 ====  =====================================  ====================  =====
 Net   Columns (x of the bump centre)         Rows (y)              Bumps
 ====  =====================================  ====================  =====
-VDD   25 um to 775 um in steps of 50 um      25, 75, 125 um        48
-VSS   50 um to 800 um in steps of 50 um      50, 100, 150 um       48
+VDD   25 um to 675 um in steps of 50 um      25, 75, 125, 175 um   56
+VSS   50 um to 650 um in steps of 50 um      50, 100, 150 um       39
 ====  =====================================  ====================  =====
+
+A bump is kept only where its whole pad lies on the die. The 14-tile
+die, 809.784 x 172.530 um, had 16 columns and three rows of each rail,
+48 bumps each. The 12-tile die is narrower and taller. VDD gains a
+fourth row at y = 175 um, but a VSS row at y = 200 um would overhang the
+die, so VSS keeps three rows and has 39 bumps against VDD's 56. The VSS
+bumps nearest the north row of tiles (y = 145.26 to 200.34 um) lie near
+its south edge, at y = 150 um, 50 um from its north edge, as those of
+the south row already lay at y = 50 um.
 
 The static IR-drop limit of 3% per rail belongs to the block and is
 counted from the bump points down to the cells, at ideal supplies on the
@@ -216,17 +234,20 @@ bumps and any redistribution above the M9 feed points must therefore be
 held within the chip's budget. The limit is shared between the levels
 as below, because their drops add.
 
-==================================  =========  ====================  =====================
+==================================  =========  ====================  ============================
 Share                               Limit      Measured, VDD / VSS   Run
-==================================  =========  ====================  =====================
-Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03  
-Top, bumps to the tile straps       2.5%       1.55% / 1.81%         tvm_top_eco_01    
+==================================  =========  ====================  ============================
+Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03
+Top, bumps to the tile straps       2.5%       1.55% / 1.81%         tvm_top_eco_01, 14 tiles
 Chip, above the M9 feed points      none       not analysed          n/a
-==================================  =========  ====================  =====================
+==================================  =========  ====================  ============================
 
-The top's worst drop under the sustained workload is 10.8 mV on VDD and
-12.7 mV on VSS (sign-off run of tvm_top_eco_01). Review case R2-4 has
-been estimated on the grid and not run on the routed top (section 8).
+The 14-tile top's worst drop under the sustained workload is 10.8 mV on
+VDD and 12.7 mV on VSS, with 48 bumps on each rail (sign-off run of
+tvm_top_eco_01). The 12-tile top's grid has not been analysed. Review
+case R2-4 has been estimated on the 14-tile grid and not run on a routed
+top (section 8), and review case R3-7 (design review record, section 3)
+covers the bump plan of the 12-tile die.
 
 6 Scan
 ======
@@ -238,30 +259,36 @@ opened by the scan enable. The scan ports are listed below.
 Port      Width   Dir    Function
 ========  ======  =====  =====================================================
 scan_en   1       in     Shift enable and clock-gate test enable, 0 in use
-scan_in   208     in     Chain inputs
-scan_out  208     out    Chain outputs
+scan_in   184     in     Chain inputs
+scan_out  184     out    Chain outputs
 ========  ======  =====  =====================================================
 
-There are NUM_TILES x 12 + 40 = 208 chains, as below. Chains of a tile
+There are NUM_TILES x 12 + 40 = 184 chains, as below. Chains of a tile
 enter and leave on the die edge behind that tile, in line with the
 tile's scan pins (north for the north row, south for the south row). The
 chains of the top's flops enter on the north edge and leave on the south
 edge.
 
-===================  ===============  ======  =================  =================  =====================
+===================  ===============  ======  =================  =================  ============================
 Chains               Flops            Chains  Clock              Longest (max 350)  Run
-===================  ===============  ======  =================  =================  =====================
-scan_in[12t+11:12t]  tile t, 0 to 13  168     clk                237                tvm_tile_route_02 c
-scan_in[207:168]     the top's own    40      clk, pclk for 207  290                tvm_top_final_01
-===================  ===============  ======  =================  =================  =====================
+===================  ===============  ======  =================  =================  ============================
+scan_in[12t+11:12t]  tile t, 0 to 11  144     clk                237                tvm_tile_route_02 c
+scan_in[183:144]     the top's own    40      clk, pclk for 183  290 at 14 tiles    tvm_top_final_01, 14 tiles
+===================  ===============  ======  =================  =================  ============================
+
+At 12 tiles the top's own chains hold its 10,632 flops (synthesis of
+run record tvm_top_place_06), against 11,438 at 14 tiles. Their lengths
+will be given from the first full run of the 12-tile top.
 
 Shift runs both clocks at 10 ns with scan_en held at 1, and the scan
 ports then have 4 ns of the period in each direction. The ASAP7 scan
 flop has only an inverted output. Each flop of a chain therefore inverts
 the data, and a chain of odd length gives out the complement of what was
-shifted in. All chains of both levels have been shifted in simulation by
-``make check-scan-shift`` and ``make check-scan-shift-top``. Capture is
-not a signed-off mode, and the block gives no capture SDC.
+shifted in. All chains of the tile and of the 14-tile top have been
+shifted in simulation by ``make check-scan-shift`` and ``make
+check-scan-shift-top`` (208 chains, run tvm_top_eco_01). The 12-tile
+top's chains have not yet been shifted. Capture is not a signed-off
+mode, and the block gives no capture SDC.
 
 7 Views
 =======
@@ -270,7 +297,9 @@ not a signed-off mode, and the block gives no capture SDC.
 -----------------
 
 ``make handoff`` collects both levels' views into ``build/handoff/tvm_tile``
-and ``build/handoff/tvm_top``. Each set holds the files below and a
+and ``build/handoff/tvm_top``. The top's sets described here were written
+from the 14-tile top of run tvm_top_eco_01, and the 12-tile top's sets
+will be written once it is routed. Each set holds the files below and a
 ``manifest.txt`` with the commit of the checkout, the database that the
 views were written from and the SHA-256 of every file.
 
@@ -300,7 +329,7 @@ been read on the routed database. Its port budgets are therefore fixed to
 a register clock pin inside the netlist (``-reference_pin``), and it
 sources no script. It must be read with the netlist, not with the Liberty
 view. The shift SDC holds the SE pin of every clock gate at 0
-(106 in the top, 104 in the tile), because OpenSTA passes no clock
+(106 in the 14-tile top, 104 in the tile), because OpenSTA passes no clock
 through a gate whose SE is at 1 and would leave the gated registers
 unclocked. The gates then pass the clock by the same arcs. Each read of
 the shift SDC warns (STA-1521) that the 1 propagated from scan_en differs
@@ -317,9 +346,9 @@ plain SDC, an error, an object not found, a warning other than those
 named above, a port without a Liberty pin, a loaded net without
 parasitics or an unclocked register. The slack that the views give is
 listed below next to the sign-off's, in ps, for the sets of run
-tvm_top_eco_01 and run tvm_tile_route_03 (the sign-off columns are the
-reports that ``make reports`` writes from each routed database,
-``runs/reports_tvm_top.rst`` and ``runs/reports_tvm_tile.rst``).
+tvm_top_eco_01 (14 tiles) and run tvm_tile_route_03 (the sign-off
+columns are the reports that ``make reports`` writes from each routed
+database, ``runs/reports_tvm_top.rst`` and ``runs/reports_tvm_tile.rst``).
 
 ========  =====  ======  =========  =========  =========  =========
 Level     Mode   Corner  Setup      Setup,     Hold       Hold,
@@ -354,12 +383,13 @@ check-flat-timing`` (section 8).
 ============
 
 The top is not signed off. The items below stay open, each with its
-figure and the run that measured it; the figures are those of the
-sign-off run on the routed top of tvm_top_eco_01 (flow of commit
+figure and the run that measured it. The figures are those of the
+sign-off run on the routed 14-tile top of tvm_top_eco_01 (flow of commit
 0f1e4cf) and of the project's checks on the same database. Hold, port
 skew, static IR drop under the sustained workload (1.55% VDD, 1.81%
 VSS), LVS and core skew (43.6 ps at SS, 45.1 ps at FF) pass there. The
-open items are kept in ``signoff/pending`` while they are judged.
+open items are kept in ``signoff/pending`` while they are judged, and
+every item is judged again on the routed 12-tile top.
 
 =============================  ==================================  ===========  =====================
 Item                           Figure                              Limit        Run
@@ -377,8 +407,12 @@ Idle power ratio               19.19% (clock 16.86 of 19.66 mW)    15%          
 
 The setup misses are all on bits of the crossbar's bus 0 data. The
 slew misses are the far loads of select nets of 20 to 28 loads in the
-intake's stretch. Signals were given M8 when global routing on M2 to M7
-overflowed in the intake's stretch (tvm_top_route_05). The die is the
-outline at RTL freeze, 809.784 x 172.530 um; the goal gives it rounded
-down. The views of section 7 will be written again from the database
-that closes these items.
+intake's stretch. The 14-tile top gave signals M8 when global routing
+on M2 to M7 overflowed in the intake's stretch (tvm_top_route_05), and
+its die, the outline at RTL freeze (809.784 x 172.530 um), exceeds the
+goal, which gives that outline rounded down. The 12-tile floorplan
+routes signals on M2 to M7 alone, with one overflow at global routing
+in trial A6, and its die is 139,700 um2 (marker specification, section
+4.2). Both items stay listed until a sign-off run on the routed 12-tile
+top closes them. The views of section 7 will be written again from the
+database that closes these items.

@@ -18,8 +18,9 @@ counters and the status. Everything that a testbench can observe at the top
 ports is defined here. Internal pipeline depths are given only where they
 are visible at a port.
 
-NUM_TILES is the number of tiles, a parameter of ``tvm_top`` (14). Tile
-numbers run from 0 to NUM_TILES-1.
+NUM_TILES is the number of tiles, a parameter of ``tvm_top`` (12). Tile
+numbers run from 0 to NUM_TILES-1, and at most NUM_TILES windows can be
+open at once.
 
 2 Top-level ports
 =================
@@ -53,7 +54,7 @@ scan_in             SC     in     Scan chain inputs
 scan_out            SC     out    Scan chain outputs, 0 in the RTL
 ==================  =====  =====  ==========================================
 
-SC is NUM_TILES x TILE_SCAN_CHAINS + TOP_SCAN_CHAINS (14 x 12 + 40 = 208).
+SC is NUM_TILES x TILE_SCAN_CHAINS + TOP_SCAN_CHAINS (12 x 12 + 40 = 184).
 Chains ``scan_in[12t+11:12t]`` belong to tile t and the last
 TOP_SCAN_CHAINS to the flops of the top. The chains are stitched after
 synthesis. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
@@ -185,9 +186,10 @@ any one window and no close is held.
 -----------
 
 Without contention, a quad accepted on edge 0 sets its blocks in the bitmap
-on edge 16 at the latest, for the tile farthest from the intake, and on
-edge 13 for the nearest. The bank swap of a close takes place on the same
-edge as the sets of a quad that would have been accepted with it.
+on edge 13 + floor(t / 4) for tile t. At 12 tiles that is edge 13 for
+tiles 0 to 3, 14 for tiles 4 to 7 and 15 for tiles 8 to 11. The bank
+swap of a close takes place on the same edge as the sets of a quad that
+would have been accepted with it.
 
 4 Level of detail
 =================
@@ -336,7 +338,8 @@ Offset  Name            Access  Domain  Content
 0x004   CONFIG          RO      pclk    [4:0] NUM_TILES, [15:8] issue queue depth (16),
                                         [23:16] output queue depth (16)
 0x010   LOD_BIAS        RW      clk     [7:0] LOD bias, signed 4.4, reset 0
-0x014   STATUS          RO      clk     [15:0] bound tiles (bit t for tile t),
+0x014   STATUS          RO      clk     [15:0] bound tiles (bit t for tile t, 0
+                                        from bit NUM_TILES up),
                                         [20:16] issue queue occupancy,
                                         [31:24] tiles with drain work, count
 0x018   FLAGS           W1C     clk     [0] OPEN_NO_TILE

@@ -18,9 +18,11 @@ the design as changed.
 =========
 
 The reasons for changes 1 to 3 come from the first full pass of the top
-(run tvm_top_final_01), and the reason for change 4 from the global route
-of run tvm_top_route_04 with its clock tree built. All figures are read
-at SS. The changes are listed below.
+(run tvm_top_final_01), the reason for change 4 from the global route
+of run tvm_top_route_04 with its clock tree built, and the reason for
+change 5 from the placement trials A2 and A6 of run record
+tvm_top_place_06. Timing figures are read at SS. The changes are listed
+below.
 
 ===  ======================  ===================================  ==========================================
 No.  Files                   Change                               Reason
@@ -53,6 +55,14 @@ No.  Files                   Change                               Reason
                              each dispatch slot's scan and for    order_eligible to u_xbar.bus_data[0],
                              the room check.                      -137.4 ps (run record of
                                                                   tvm_top_route_04, section Timing).
+5    tvm_top.sv              NUM_TILES defaults to 12 in place    Run record tvm_top_place_06, trial A2:
+                             of 14. The spine grows from 60 to    the 14-tile top, placed at density 0.40
+                             89.1 um within the die-area goal     and routed globally on M2 to M7,
+                             (marker specification, section       overflowed on 75,139 edges (M2 31,564,
+                             4.2).                                M4 24,910, M6 11,743). Trial A6, 12
+                                                                  tiles on the 89.1 um spine, overflowed
+                                                                  on 1 edge of M2, setup +23.9 ps after
+                                                                  placement with ideal clocks.
 ===  ======================  ===================================  ==========================================
 
 The queue count and its copy carry the keep attribute as well, because
@@ -82,17 +92,39 @@ one-hot copy of each entry's payload slot was not added, because the
 slot compare is decoded from registers while the scan runs and is
 therefore off the path.
 
+Change 5 alters only the default of the parameter, since every unit is
+written for any NUM_TILES. The statement of work accepts 12 to 16 tiles,
+and 12 is the largest count whose spine routes the top's wiring on M2
+to M7 within the die-area goal (marker specification, section 8). The
+crossbar and the drain lose their fourth segment, which at 14 tiles held
+tiles 12 and 13. What changes at the ports is listed below.
+
+=====================================  ============  ============
+Behaviour                              14 tiles      12 tiles
+=====================================  ============  ============
+Scan chains (SC)                       208           184
+CONFIG[4:0]                            14            12
+Windows open at once                   14            12
+Latency, farthest / nearest tile       16 / 13       15 / 13
+Edges from stat_drop to DROP_BLOCKS    3 to 6        3 to 5
+=====================================  ============  ============
+
 3 Latency
 =========
 
-None of the changes adds a cycle to the quad path. ``make check-latency``
-(run as its script) gives 16 edges for the farthest tiles (12 and 13) and 13
-for the nearest. These are the figures from before the changes, and they
-hold after change 4. Because the limit is 16, the dispatch could not be
-given a separate pipeline stage, and change 1 takes the count out of the
-path instead. DROP_BLOCKS now follows a tile's
-count by 3 to 6 edges (marker specification, section 3.4.1), where it
-followed by 3.
+None of the changes adds a cycle to the quad path. At 14 tiles ``make
+check-latency`` (run as its script) gives 16 edges for the farthest tiles
+(12 and 13) and 13 for the nearest. These are the figures from before the
+changes, and they hold after change 4. Because the limit is 16, the
+dispatch could not be given a separate pipeline stage, and change 1 takes
+the count out of the path instead. DROP_BLOCKS now follows a tile's count
+by 3 to 6 edges at 14 tiles (marker specification, section 3.4.1), where
+it followed by 3.
+
+Change 5 removes a segment, and with it one cycle from the farthest
+tiles. ``checks/check_latency.py`` at 12 tiles, on the RTL of commit
+3ae5c08, gives 15 edges for tiles 8 to 11, 14 for tiles 4 to 7 and 13
+for tiles 0 to 3. DROP_BLOCKS follows a tile's count by 3 to 5 edges.
 
 4 Size and timing
 =================
@@ -188,11 +220,23 @@ Flops                       11,358        11,438
 Clock gates                 105           105
 ==========================  ============  ============
 
+Change 5 changes the top's size as follows, from the synthesis of run
+record tvm_top_place_06. Most of the 806 flops removed are the fourth
+bus register of the crossbar (4 x 139 bits) and the state that the top
+kept for tiles 12 and 13 and for the fourth drain segment.
+
+==========================  ============  ============
+Figure                      14 tiles      12 tiles
+==========================  ============  ============
+Cells                       55,633        52,365
+Flops                       11,438        10,632
+==========================  ============  ============
+
 5 Verification
 ==============
 
-The testbench passed unchanged, since no latency or behaviour at the
-ports changed. The runs are listed below.
+The testbench passed unchanged after changes 1 to 3, since no latency
+or behaviour at the ports changed. The runs are listed below.
 
 ===============================================  ============================================
 Run                                              Result
@@ -345,3 +389,22 @@ the tile's busy flag (rtl/tvm_tile.sv) never changes the flag. It is left
 in place, because a change to the RTL after the freeze needs a reason from
 a report, a review or a failing test, and a term that never changes the
 flag gives none.
+
+Change 5 was checked at 12 tiles with the runs below, on the RTL of
+commit 3ae5c08. Both checks were run as their scripts, with their
+outputs outside ``build/``.
+
+===============================================  ============================================
+Run                                              Result
+===============================================  ============================================
+``checks/check_latency.py`` (check-latency)      farthest 15 edges (tiles 8 to 11), nearest
+                                                 13 (tiles 0 to 3), pass
+``checks/check_xstate.py`` (check-xstate)        no unknown control output after reset
+===============================================  ============================================
+
+Because change 5 changes what is seen at the ports, the testbench, the
+model, the test cases and the project's checks move to 12 tiles with it.
+The sign-off's bench, mutants and coverage, gate-level simulation,
+equivalence, crossings and the sustained rate have not yet been run at
+12 tiles. The bench's rate at 12 tiles is given in the run table in
+``runs/`` once measured.

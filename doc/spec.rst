@@ -22,9 +22,10 @@ defined in the interface specification, and the ports of the hardened
 tile in the tile port definition.
 
 The design has two levels. The tile ``tvm_tile`` is hardened once and
-placed NUM_TILES times. The top ``tvm_top`` holds the intake, the crossbar,
-the drain arbiter and the register block in a spine between two rows of
-tiles. The units are listed below with their planned sizes in ASAP7 cells.
+placed NUM_TILES = 12 times (section 8). The top ``tvm_top`` holds the
+intake, the crossbar, the drain arbiter and the register block in a
+spine between two rows of tiles. The units are listed below with their
+planned sizes in ASAP7 cells.
 
 ============  ==============================================  =====  =======
 Module        Function                                        Level  Planned
@@ -77,11 +78,13 @@ asserted.
 
 The core reset reaches each tile through a register pipeline along the
 spine, one register at each station and one at each tile's select stage,
-and the tile registers it once more. The deepest tile therefore enters
-reset at most 8 clk edges after rst_n falls (2 synchronizer flops, up to
-4 spine registers, the select register and the tile's flop). A single
-edge in reset clears all registers, because all resets are synchronous
-and all gates are open.
+and the tile registers it once more. At 12 tiles the deepest tile enters
+reset 7 clk edges after rst_n falls (2 synchronizer flops, 3 spine
+registers, the select register and the tile's flop). The minimum reset
+below allows 8 edges, the depth at 13 to 16 tiles with a fourth spine
+register, so that it holds for every accepted tile count. A single edge
+in reset clears all registers, because all resets are synchronous and
+all gates are open.
 
 The minimum reset lengths follow from what each reset must clear, as
 below.
@@ -89,10 +92,10 @@ below.
 =======  =========================================  ==========================
 Reset    What it must reach                         Minimum low time
 =======  =========================================  ==========================
-rst_n    The deepest tile (8 clk edges), and the    4 pclk + 8 clk periods,
-         pclk side, which must see the core reset   48 clk periods at the
-         through two pclk flops to end an access    nominal clocks
-         in flight
+rst_n    The deepest tile (8 clk edges at most),    4 pclk + 8 clk periods,
+         and the pclk side, which must see the      48 clk periods at the
+         core reset through two pclk flops to end   nominal clocks
+         an access in flight
 presetn  The two pclk synchronizer flops and the    4 pclk periods
          request flop, with one period of margin
 =======  =========================================  ==========================
@@ -210,7 +213,9 @@ its entry issues. Up to 20 entries hold a payload slot (16 in the queue
 and four in the append register), and the columns fill unevenly. With
 seven slots per column the sustained workload of the testbench ran at
 3.946 quads per cycle at 14 tiles, with a column full in 27 of its
-cycles. With eight per column it runs at 4.000.
+cycles. With eight per column it ran at 4.000 at 14 tiles (bench
+``workload`` at commit 1953fad). The rate at 12 tiles is given in the
+run table in ``runs/`` once measured.
 
 An entry is eligible when it is the first of its tile and is not held. A
 close is held while the drain-busy bit of its tile is set. Up to four
@@ -265,23 +270,28 @@ the east end of the spine, only a small adder is placed in front of them.
 3.2 Crossbar
 ------------
 
-The dispatch register at the west end drives a four-slot bus east along the
-spine. The bus is registered again at a station every two tile pairs. Tiles
-2k and 2k+1 form pair k, one in each row. A 4:1 slot select for each tile
-drives the tile's ``in_`` ports directly from the bus register of its
-segment, and the tile's input register captures them. The path into the
-tile is therefore the bus register's clock-to-output, the select and up to
-about 120 um of wire to the tile's south-edge pins.
+The dispatch register at the west end drives a four-slot bus east along
+the spine. The bus is registered again at a station every two tile
+pairs. Tiles 2k and 2k+1 form pair k, one in each row, and segment s
+holds pairs 2s and 2s+1 (tiles 4s to 4s+3). At 12 tiles there are three
+segments of four tiles, and the bus registers of segments 1 and 2 are
+stations. A 4:1 slot select for each tile drives the tile's ``in_``
+ports directly from the bus register of its segment, and the tile's
+input register captures them. The path into the tile is therefore the
+bus register's clock-to-output, the select and up to about 120 um of
+wire to the tile's south-edge pins.
 
 Because in_wake must be high one cycle ahead of in_valid, it comes from
-one stage earlier than the segment's bus register. For segments 2 and 3 a
-wake register beside the tiles is loaded from the slot tiles of the bus
-register two segments back, and for segment 1 from a per-tile issue mask
-that the intake forms beside the issue, because the encoded tile numbers
-of the dispatch slots are ready later. Because segment 0 has no earlier
-stage, its tiles take a per-tile flag of the intake that is high while the
-issue queue holds an entry of the tile. That flag is high in each cycle in
-which the tile can issue, and longer while a close is held.
+one stage earlier than the segment's bus register. For segment 2 a wake
+register beside the tiles is loaded from the slot tiles of the bus
+register two segments back (segment 0), as it would be for a segment 3
+at more than 12 tiles. For segment 1 it is loaded from a per-tile issue
+mask that the intake forms beside the issue, because the encoded tile
+numbers of the dispatch slots are ready later. Because segment 0 has no
+earlier stage, its tiles take a per-tile flag of the intake that is high
+while the issue queue holds an entry of the tile. That flag is high in
+each cycle in which the tile can issue, and longer while a close is
+held.
 
 3.3 Tile
 --------
@@ -333,7 +343,8 @@ at each station, without collisions.
 A flag for records left is kept as a register beside each count, and a
 credit flag beside the credit count. The first request at or after the
 pointer and the first request overall are found side by side by two
-16-bit parallel prefixes rather than one 32-bit prefix.
+parallel prefixes of NUM_TILES bits (12) rather than one prefix of twice
+that width.
 
 rec_ready drives the output register's load enable and the output queue's
 read pointer directly. The queue's next count and its non-empty flag are
@@ -361,10 +372,10 @@ station of segment s registers the sum from the station west of it plus
 the counts of the tiles in its segment, and the register block samples
 the last station's sum before adding it to DROP_BLOCKS. A count therefore
 crosses at most one segment in a cycle. The sums are 9 bits wide, enough
-for 16 tiles of at most 31 blocks each. They have no reset. The count of
-each tile is zero from the ninth clk edge after rst_n falls, and the
-stations and the sample hold zeros from the fourteenth, well within the
-minimum reset.
+for 16 tiles of at most 31 blocks each. They have no reset. At 12 tiles
+the count of each tile is zero from the eighth clk edge after rst_n falls,
+and the three stations and the sample hold zeros from the twelfth, well
+within the minimum reset.
 
 Before this chain, the register block summed the tiles of each segment
 into a register at the east end, so the counts of the western tiles
@@ -372,23 +383,25 @@ crossed the spine in one cycle. After the first full pass (run
 tvm_top_final_01) four of those paths failed setup at SS, the worst at
 -105.0 ps from tile 5.
 
-The delay from a tile's count to DROP_BLOCKS depends on its segment, as
-below. Only the counters see it.
+The drain has (NUM_TILES + 3) / 4 segments, three at 12 tiles, each
+with four tiles. A count takes three edges through its own station, the
+sample and the counter, and one more for each station east of its own.
+The delays at 12 tiles are given below. Only the counters see them.
 
 =======  ========  ================================================
 Segment  Tiles     Edges from stat_drop to DROP_BLOCKS
 =======  ========  ================================================
-0        0 to 3    6
-1        4 to 7    5
-2        8 to 11   4
-3        12, 13    3
+0        0 to 3    5
+1        4 to 7    4
+2        8 to 11   3
 =======  ========  ================================================
 
 3.5 Latency
 -----------
 
-The latency from acceptance to bitmap set for the farthest tile, without
-contention, is counted below in clk edges.
+The latency from acceptance to bitmap set for the farthest tile at 12
+tiles (segment 2, tiles 8 to 11), without contention, is counted below
+in clk edges.
 
 ======================================================  =======  ======
 Step                                                    Edges    Cycles
@@ -398,15 +411,19 @@ Compare stage                                           1        1
 Resolve stage into the append register                  2        1
 Append into the issue queue                             3        1
 Issue into the dispatch register                        4        1
-Stations to the farthest bus register                   5 to 7   3
-Tile select into the tile input register                8        1
-Tile pipeline to the lane register                      9 to 15  7
-Bitmap set                                              16       1
-Total (limit 16)                                                 16
+Stations to the farthest bus register                   5 to 6   2
+Tile select into the tile input register                7        1
+Tile pipeline to the lane register                      8 to 14  7
+Bitmap set                                              15       1
+Total (limit 16)                                                 15
 ======================================================  =======  ======
 
 The tile select is not registered, which gives back one cycle of
-margin. The nearest tiles (pair 0) set on edge 13.
+margin. Each segment adds one edge, so the tiles of segment s set on
+edge 13 + s. ``checks/check_latency.py`` at 12 tiles, on the RTL of
+commit 3ae5c08, gives 13 edges for tiles 0 to 3, 14 for tiles 4 to 7
+and 15 for tiles 8 to 11. A fourth segment, at 13 to 16 tiles, would
+reach the limit of 16.
 
 4 Floorplan
 ===========
@@ -434,27 +451,65 @@ is at the centre of the south edge with the root gate beside it.
 4.2 Top
 -------
 
-Two rows of NUM_TILES / 2 tiles face a central spine. The north row is
-placed R0, with its ports facing south, and the south row MX. Channels
-between tiles are 6.05 um, within the limit of 12 um.
+Two rows of NUM_TILES / 2 tiles face a central spine, six columns at 12
+tiles. The north row is placed R0, with its ports facing south, and the
+south row MX. Channels between tiles are 6.048 um, within the limit of
+12 um. The tile rows run flush to the core, and the intake and the drain
+arbiter use the west and east ends of the spine.
 
-The spine's height is set by its eastward wiring. At its busiest point it
-carries the four-slot bus (4 x 139 bits), the return bus (61 bits), the
-grant bus, the drain jobs and the reset pipeline, about 700 signals. M4
-offers 20.8 tracks per um and M6 15.6. With half the tracks given to these
-long wires, after power straps and local wiring, 700 signals need
-700 / (0.5 x 36.4) = 38 um, and the stations, tile selects and wake
-registers take the rest of a 60 um spine. With the measured tile of
-110.16 x 55.08 um, the die at 14 tiles is 809.78 x 172.53 um. Its width is
-7 x 110.16 + 6 x 6.05 um plus four sites of slack and the core margins.
-The tile rows run flush to the core, and the intake and the drain arbiter
-use the west and east ends of the spine.
-
-Signals route on M2 to M7, with M7 over the tiles. M8 and M9 carry a power
-mesh over the whole die, joined by stacked vias to the tiles' M6 straps and
-the spine's M5 and M6 straps. The quad stream enters on the west edge, and
-the work records and APB leave on the east edge. Scan pins are placed on the
+Signals route on M2 to M7. M7 runs vertically over the tiles, and M8 and
+M9 carry a power mesh over the whole die, joined by stacked vias to the
+tiles' M6 straps and the spine's M5 and M6 straps. The top's horizontal
+wiring therefore has only M2, M4 and M6 in the spine, and the spine's
+height is set by it. The quad stream enters on the west edge, and the
+work records and APB leave on the east edge. Scan pins are placed on the
 north and south edges.
+
+At its busiest point the spine carries eastward the four-slot bus
+(4 x 139 bits), the return bus (61 bits), the grant bus, the drain jobs
+and the reset pipeline, about 700 signals. On half of the M4 and M6
+tracks (20.8 and 15.6 tracks per um) they would need
+700 / (0.5 x 36.4) = 38 um. That count leaves out the local nets of the
+top's own cells, which use the same layers, and it proved far too small.
+The 14-tile top had a spine of 60 um (223 rows, 60.21 um) on a die of
+809.784 x 172.530 um. Placed at density 0.40 and routed globally on M2
+to M7, with 0.65, 0.50 and 0.40 of the M2, M3 and M4 tracks and 0.15 of
+those above held back (the adjustments whose overflow located the
+router's failures in run tvm_top_place_05), it overflowed on 75,139
+edges (M2 31,564, M4 24,910, M6 11,743) with 1,835,880 um of wire, and
+setup after placement was -18.7 ps (trial A2, run record
+tvm_top_place_06). The routed 14-tile runs (tvm_top_route_05 to
+tvm_top_eco_01) therefore had to route 1,727 signal nets on M8, which is
+reserved for power. Their M8 spacing markers stayed open, and detailed
+routing took about six hours.
+
+The die is bounded by the die-area goal of 139,712 um2, the outline at
+RTL freeze. Fewer columns leave a taller spine within the same area, and
+the spine takes all the height that the goal leaves after the two tile
+rows. The sizes at 12 tiles are derived below, on the ASAP7 site of
+0.054 x 0.27 um.
+
+==============  =============================================  =================
+Size            Derivation                                     Value
+==============  =============================================  =================
+Tile            Measured outline (section 4.1)                 110.16 x 55.08 um
+Channel         6 um, rounded up to whole sites                6.048 um
+Core width      6 x 110.16 + 5 x 6.048, and two sites of       691.416 um
+                slack at each end
+Die width       Core width and two core margins of 1.08 um     693.576 um
+Height allowed  139,712 / 693.576                              201.44 um
+Spine           201.44 - 2 x 1.08 - 2 x 55.08, rounded down    89.1 um
+                to 330 rows
+Die height      2 x 55.08 + 89.1 + 2 x 1.08                    201.42 um
+Die area        693.576 x 201.42                               139,700 um2
+==============  =============================================  =================
+
+The spine runs from y = 56.16 to 145.26 um. Its M2, M4 and M6 tracks
+span 89.1 um, 48% more than those of the 14-tile spine. The same
+placement flow on this floorplan, at density 0.55 with the same
+adjustments, overflowed on 1 edge of M2 with 1,467,939 um of wire, and
+setup after placement was +23.9 ps with ideal clocks (trial A6, run
+record tvm_top_place_06).
 
 5 Clocking
 ==========
@@ -567,18 +622,33 @@ tvm_top, 16 tiles           53,910  10,829  48,673
 tvm_top, 14 tiles           55,854  11,329  50,430
 tvm_top, changes of freeze  55,005  11,358  49,721
 tvm_top, head enable        55,633  11,438  n/a
+tvm_top, 12 tiles           52,365  10,632  n/a
 ==========================  ======  ======  ===========
 
-NUM_TILES is the even count from 12 to 16 that brings NUM_TILES times the
-tile plus the top nearest 400,000 cells. On the top with 16 tiles, 16 gave
-427,750 and 14 gave 381,020, so NUM_TILES is 14. The top at 14 tiles,
-with the append register and eight payload slots per column (section
-3.1), has 55,854 cells, which with the tile's 23,365 gives 382,964 in
-all. Its logic cells without buffers and ties were 50,430 after layout.
+The statement of work accepts 12 to 16 tiles after trial synthesis, with
+the sustained rate unchanged. NUM_TILES is the largest even count in
+that range whose spine, inside the die-area goal, routes the top's
+wiring on M2 to M7 (section 4.2). The spine shrinks as tiles are added.
+Within the goal, 16 tiles leave a spine of 38.3 um (142 rows) and 14
+about 60 um, the spine that overflowed in trial A2. Twelve leave
+89.1 um, which routed globally with one overflow in trial A6 (run record
+tvm_top_place_06), so NUM_TILES is 12. The top at 12 tiles synthesizes
+to 52,365 cells (same run record), which with the tile's 23,365 gives
+12 x 23,365 + 52,365 = 332,745 cells in all.
+
+NUM_TILES was first the even count that brought NUM_TILES times the tile
+plus the top nearest 400,000 cells. On the top with 16 tiles, 16 gave
+427,750 and 14 gave 381,020, and the top at 14 tiles, with the append
+register and eight payload slots per column (section 3.1), had 55,854
+cells, 382,964 in all. Its logic cells without buffers and ties were
+50,430 after layout. That rule did not look at the spine, which at 14
+tiles could not carry the top's wiring on M2 to M7.
+
 At RTL freeze the top's planned size became 50,000 cells, its
-synthesized count at that time, and the size check passes against it. The
-changes made after the RTL freeze (sections 3.1.1 and 3.4.1) add 29
-flops, and the copies of the eligible bits for the dispatch slots and
-the room count (section 3.1.1) add 80 more. The fall to 49,721 logic
-cells is mostly ABC's mapping, which moves by a few hundred cells
-between syntheses of nearly equal RTL.
+synthesized count at that time, and the size check passed against it at
+14 tiles. The changes made after the RTL freeze (sections 3.1.1 and
+3.4.1) add 29 flops, and the copies of the eligible bits for the
+dispatch slots and the room count (section 3.1.1) add 80 more. The fall
+to 49,721 logic cells is mostly ABC's mapping, which moves by a few
+hundred cells between syntheses of nearly equal RTL. The logic cells of
+the top at 12 tiles have not been counted.

@@ -84,6 +84,9 @@ tvm_top_route_07 (resumed)  65 passes  n/a       n/a         n/a        n/a     
 tvm_top_eco_01 (first ECO)  GDS        -47.7     -1,338      -50.6      n/a       0      96313
 tvm_top_eco_01 (trim)       ECO        -50.6     -2,869      -11.3      n/a       0      96353
 tvm_top_eco_01 (repair)     GDS        -45.7     -833        -0.5       n/a       1326   96419
+tvm_top_place_06 A2         placement  -18.7     -1,666      n/a        75139     n/a    94940
+tvm_top_place_06 A7         placement  27.9      0           n/a        33224     n/a    94830
+tvm_top_place_06 A6         placement  23.9      0           n/a        1         n/a    82121
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -124,3 +127,7 @@ and the repair pass that replace it (commits 9b2b793 and 0f1e4cf), and
 through the final stage and the sign-off; its rows are on the
 extracted top, and the trim row is the trim pass's database before
 the repair.
+tvm_top_place_06.rst places the top with signals on M2 to M7 only and
+the global-route adjustments that predict the router: trials A2 and A7
+have 14 tiles on the 60 um spine, and A6 has 12 tiles on an 89.1 um
+spine, the floorplan that the top uses from commit 3ae5c08 on.
