@@ -11,6 +11,10 @@ import sys
 import traceback
 
 
+# Tiles in tvm_top
+NUM_TILES = 12
+
+
 class CheckError(Exception):
     pass
 

@@ -8,7 +8,7 @@ import concurrent.futures
 import os
 import re
 
-from check_common import CheckError, exit_with, read_lines, report, require_file, run
+from check_common import CheckError, NUM_TILES, exit_with, read_lines, report, require_file, run
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
 SUMMARY = re.compile(r"(\w+)\s+(\S+)")
@@ -166,7 +166,7 @@ def main():
     parser.add_argument("--tile-netlist", help="routed tile netlist (.v)")
     parser.add_argument("--tile-spef", help="tile SPEF; {corner} in the path is replaced")
     parser.add_argument("--tile-module", default="tvm_tile")
-    parser.add_argument("--num-tiles", type=int, default=14, help="0 times the top module alone")
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES, help="0 times the top module alone")
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE for each mode")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--clock", default="clk", help="core clock of the port registers")

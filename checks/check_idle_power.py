@@ -10,7 +10,8 @@ import json
 import os
 import re
 
-from check_common import CheckError, exit_with, netlist_of, read_lines, read_netlist, report, require_file, run
+from check_common import (CheckError, NUM_TILES, exit_with, netlist_of, read_lines, read_netlist, report,
+                          require_file, run)
 from check_flat_timing import from_database
 
 LIMIT_PCT = 15.0
@@ -279,7 +280,7 @@ def main():
     parser.add_argument("--tile-netlist", required=True, help="routed tile netlist (.v)")
     parser.add_argument("--tile-spef", required=True, help="tile SPEF; {corner} in the path is replaced")
     parser.add_argument("--tile-module", default="tvm_tile")
-    parser.add_argument("--num-tiles", type=int, default=14)
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES)
     parser.add_argument("--sdc", default="flow/constraints/tvm_top.sdc", help="functional constraints of the top")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--workload", default="+test=workload +case=sustained", help="the bench run, as listed")

@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_common import CheckError, exit_with, report, require_file
+from check_common import CheckError, NUM_TILES, exit_with, report, require_file
 
 try:
     import odb
@@ -142,7 +142,7 @@ def main():
     parser.add_argument("--tile", required=True, help="tile database")
     parser.add_argument("--top", required=True, help="top database")
     parser.add_argument("--tile-master", default="tvm_tile")
-    parser.add_argument("--num-tiles", type=int, default=16)
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES)
     arguments = parser.parse_args()
 
     def check():

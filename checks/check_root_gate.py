@@ -9,7 +9,7 @@ import os
 import re
 import time
 
-from check_common import CheckError, exit_with, report, require_file, run
+from check_common import CheckError, NUM_TILES, exit_with, report, require_file, run
 
 LIMIT_EDGES    = 10
 SHOWN_FAILURES = 4
@@ -149,7 +149,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--checks", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--build", default="build/checks/root_gate")
-    parser.add_argument("--num-tiles", type=int, default=14)
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--tests", nargs="+", default=list(TESTS))
     parser.add_argument("--rtl-override", action="append", default=[], metavar="FILE",

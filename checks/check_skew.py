@@ -6,7 +6,7 @@
 import argparse
 import os
 
-from check_common import CheckError, exit_with, read_lines, report, require_file
+from check_common import CheckError, NUM_TILES, exit_with, read_lines, report, require_file
 
 LIMIT_PS = 100.0
 COLUMNS = ["level", "instance", "pin", "early_ps", "late_ps", "mid_ps"]
@@ -119,7 +119,7 @@ def main():
     parser.add_argument("--reports", default="build/checks/h_flat_timing", help="report folder of the flat timing")
     parser.add_argument("--modes", nargs="+", default=["func"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
-    parser.add_argument("--num-tiles", type=int, default=14, help="0 for the tile alone")
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES, help="0 for the tile alone")
     parser.add_argument("--limit-ps", type=float, default=LIMIT_PS)
     arguments = parser.parse_args()
     exit_with("skew", lambda: check(arguments))

@@ -6,7 +6,7 @@
 import argparse
 import re
 
-from check_common import CheckError, exit_with, netlist_of, read_netlist, report
+from check_common import CheckError, NUM_TILES, exit_with, netlist_of, read_netlist, report
 
 LIMIT_PCT = 28.0
 
@@ -88,7 +88,7 @@ def main():
     parser.add_argument("--top", required=True, help="top netlist (.v) or database (.odb)")
     parser.add_argument("--tile-module", default="tvm_tile")
     parser.add_argument("--top-module", default="tvm_top")
-    parser.add_argument("--num-tiles", type=int, default=16)
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES)
     parser.add_argument("--build", default="build/checks/slvt")
     arguments = parser.parse_args()
     exit_with("slvt", lambda: check(arguments))

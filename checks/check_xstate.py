@@ -8,7 +8,7 @@ import glob
 import os
 import re
 
-from check_common import CheckError, exit_with, report, require_file, run
+from check_common import CheckError, NUM_TILES, exit_with, report, require_file, run
 
 LIMIT_UNKNOWNS = 0
 
@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--checks", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--build", default="build/checks/xstate")
-    parser.add_argument("--num-tiles", type=int, default=16)
+    parser.add_argument("--num-tiles", type=int, default=NUM_TILES)
     parser.add_argument("--elaborate", nargs="*", default=["tvm_intake"],
                         help="modules that Icarus cannot read, elaborated by Yosys")
     parser.add_argument("--build-timeout", type=int, default=300)

@@ -5,7 +5,7 @@
 CHECK_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_BUILD     := $(CHECK_ROOT)/build/checks
 CHECK_THREADS   ?= 2
-CHECK_NUM_TILES ?= 14
+CHECK_NUM_TILES ?= 12
 PYTHON          ?= python3
 OPENROAD        ?= openroad
 

@@ -3,7 +3,7 @@
 // ==============================================================
 
 module root_gate_probe #(
-  parameter int NUM_TILES = 14
+  parameter int NUM_TILES = 12
 ) (
   input logic        clk,
   input logic        rst_n,

@@ -6,7 +6,7 @@
 
 module scan_shift_top_tb;
 
-  parameter int CHAINS = 208;
+  parameter int CHAINS = 184;
   parameter int CYCLES = 4000;
 
   localparam int WORDS = (CHAINS + 63) / 64;

@@ -6,7 +6,7 @@
 
 module xstate_tb;
 
-  parameter int NUM_TILES = 14;
+  parameter int NUM_TILES = 12;
 
   localparam int SCAN_CHAINS     = NUM_TILES * 12 + 40;
   localparam int CORE_RESET_CLK  = 48;

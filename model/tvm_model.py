@@ -11,7 +11,7 @@ import sys
 # Formats and constants
 # --------------------------------------------------------------
 
-NUM_TILES      = 14
+NUM_TILES      = 12
 SLOT_BITS      = 160
 SLOTS_PER_BEAT = 4
 WORDS_PER_BANK = 32

@@ -8,7 +8,7 @@ package tvm_tb_pkg;
   // Sizes
   // ============================================================
 
-  localparam int NUM_TILES    = 14;
+  localparam int NUM_TILES    = 12;
   localparam int SCAN_CHAINS  = NUM_TILES * 12 + 40;
   localparam int ISSUE_DEPTH  = 16;
   localparam int OUTPUT_DEPTH = 16;

@@ -225,10 +225,12 @@ def case_sustained(case):
     history = []
 
     for _ in range(SUSTAINED_BEATS):
-        if case.random.random() < 0.5:
-            choices = [index for index in range(count)
-                       if all(quota_allows(history + [index] * step, index) for step in range(4))]
-            chosen = [case.random.choice(choices)] * 4
+        # When the last three beats hold twelve different windows, none
+        # can take a whole beat, and the beat is mixed instead.
+        whole = [index for index in range(count)
+                 if all(quota_allows(history + [index] * step, index) for step in range(4))]
+        if case.random.random() < 0.5 and whole:
+            chosen = [case.random.choice(whole)] * 4
         else:
             chosen = []
             for _ in range(4):
@@ -429,11 +431,11 @@ def case_commands(case):
     case.beat([None, case.close(objs[1]), None, case.close(objs[3])])
     case.pause(20)
 
-    # every tile bound, then a 17th open
+    # every tile bound, then one open more
     objs = [0x0800 + index for index in range(tiles)]
     send(case, [case.open(obj, *random_window(rng)) for obj in objs])
     outcome = case.beat([case.open(0x0810), case.open(objs[3]), near_quad(case, objs[3])])
-    require(outcome[:2] == ["drop_no_tile", "drop_dup_open"], f"17th open gave {outcome}")
+    require(outcome[:2] == ["drop_no_tile", "drop_dup_open"], f"open beyond the last tile gave {outcome}")
     require(case.marker.flags == tvm.FLAG_OPEN_NO_TILE, "flag not set")
     outcome = case.beat([case.close(objs[5]), case.open(0x0811)])
     require(outcome[1] == "drop_no_tile", f"open after close in beat gave {outcome}")

@@ -89,7 +89,7 @@ export CTS_BUFFERS_TAP       = BUFx8_ASAP7_75t_L
 export CLOCK_LEAF_FANOUT     = 8
 
 # The register tree ends in eight stations, one for each eighth of
-# the spine (101 um), and runs along the spine get a repeater at
+# the spine (87 um at 12 tiles), and runs along the spine get a repeater at
 # least every 120 um. A station buffer drives at most 8 clock gates.
 # Each gate's registers are split by station, and a piece of fewer
 # than 16 joins its neighbour when their centres are within 40 um. No branch (a gate or an ungated tap)
