@@ -446,8 +446,15 @@ set gates_built [gate_count]
 # or to 15 sinks without one, which left 449 leaf nets spanning more
 # than 40 um. The SDC sets no limit, so one is set for the tree
 # builder alone and raised out of reach afterwards.
+#
+# The tree gets no non-default rule. On the twelve-tile top, global
+# routing gave up the rule one clock net at a time, and after 25 of its
+# overflow iterations, about two minutes each, it had not finished;
+# the detailed route takes the rule off read-back wires in any case
+# (route_steps.tcl).
 set_max_fanout $::env(CLOCK_LEAF_FANOUT) [current_design]
 clock_tree_synthesis \
+    -apply_ndr                    none \
     -clk_nets                     [join [lsort -unique [lmap net $branch_nets {$net getName}]] " "] \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
     -buf_list                     $::env(CTS_BUFFERS) \
