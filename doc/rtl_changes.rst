@@ -21,8 +21,9 @@ The reasons for changes 1 to 3 come from the first full pass of the top
 (run tvm_top_final_01), the reason for change 4 from the global route
 of run tvm_top_route_04 with its clock tree built, and the reason for
 change 5 from the placement trials A2 and A6 of run record
-tvm_top_place_06. Timing figures are read at SS. The changes are listed
-below.
+tvm_top_place_06, and the reason for change 6 from the sign-off bench at
+12 tiles (run h12_bench). Timing figures are read at SS. The changes are
+listed below.
 
 ===  ======================  ===================================  ==========================================
 No.  Files                   Change                               Reason
@@ -63,6 +64,11 @@ No.  Files                   Change                               Reason
                                                                   tiles on the 89.1 um spine, overflowed
                                                                   on 1 edge of M2, setup +23.9 ps after
                                                                   placement with ideal clocks.
+6    tvm_intake.sv           The four payload columns hold 7, 7,  Sign-off run h12_bench, bench run
+                             8 and 10 slots in place of 8 each,   ``test=workload,case=sustained``:
+                             32 in all (marker specification,     "FIGURE quads_per_cycle 3.998",
+                             section 3.1.1).                      "refused beat at cycle 1951 of the
+                                                                  stream", with column 3 full.
 ===  ======================  ===================================  ==========================================
 
 The queue count and its copy carry the keep attribute as well, because
@@ -109,6 +115,77 @@ Latency, farthest / nearest tile       16 / 13       15 / 13
 Edges from stat_drop to DROP_BLOCKS    3 to 6        3 to 5
 =====================================  ============  ============
 
+Change 6 follows from the order in which a window's entries leave. The
+entries of one tile issue in stream order, so the entry from slot 3 of
+a one-window beat leaves three cycles after the entry from slot 0, and
+column 3 holds its entries longest. In the failing run column 3 held 8
+entries and the other columns 4 each in the cycle before the refused
+beat. The four column-3 entries that issued in that cycle freed their
+slots only on the edge, and the beat in the resolve stage waited one
+cycle. The slot i of a beat still
+goes only into column i, into its lowest free slot, and a slot is still
+freed on the edge on which its entry issues. Only the sizes of the
+columns and the numbering of the slots (column base plus row in place of
+4 x row plus column) change.
+
+The sizes come from a study of the sustained case over many generator
+seeds. The intake was simulated alone with the testbench's stimulus
+timing, which gave the same refused cycles as the full testbench in all
+200 runs that both simulated (40 seeds of five versions of the intake).
+The sustained case was generated for the committed seed (0x5A17) and
+seeds 1 to 39, and for seeds 1000 to 1199, at 12 and at 14 tiles. The
+results over the first 40 seeds are listed below. The peaks are the most payload slots that a column held
+at the start of a cycle.
+
+==========================  ========  ===========  ==========  ============
+Columns                     Tiles     Runs at      Stall       Peak slots
+                                      4.000        cycles      per column
+==========================  ========  ===========  ==========  ============
+8, 8, 8, 8 (before)         12        27 of 40     14          5 6 7 8
+8, 8, 8, 8 (before)         14        36 of 40     4           5 6 7 8
+7, 7, 8, 10                 12        38 of 40     2           5 6 7 8
+7, 7, 8, 10                 14        40 of 40     0           5 6 7 8
+==========================  ========  ===========  ==========  ============
+
+Over the 200 further seeds, the columns of 8 ran at 4.000 in 163 runs at
+12 tiles and 180 at 14, and the changed columns in 197 and 199. No column
+was full in any run with the changed sizes, and every column peaked at
+least one slot below its size.
+
+The two stalls left at 12 tiles (seeds 12 and 17, stream cycles 1835 and
+1885), and the six left over all 480 runs (five at 12 tiles, one at 14),
+come from the queue and not from the payload. The queue then holds its
+16 entries but only three different tiles, because whole-window beats of
+two windows arrived four beats apart while older entries of other tiles
+held the issue. Three entries issue, and the four entries of the append
+register do not fit.
+None of the payload changes below removes them. A trial with 17 queue
+positions and the changed columns ran all 480 runs at 4.000, with the
+columns at most 6, 6, 7 and 8 full. The same trial with columns of 6, 7,
+9 and 10 filled column 0 in five runs, and column 0 therefore has two
+slots above its peak.
+
+The other candidates are compared below. Cells and flops are from the
+intake alone, synthesized by Yosys and ABC with the PDK's LVT SS cells
+at 12 tiles. Each of them ran the 40 seeds with the same two queue
+stalls at 12 tiles and none at 14.
+
+==========================  ======  ======  ==========================================
+Candidate                   Cells   Flops   Cost on the paths
+==========================  ======  ======  ==========================================
+Columns of 8 (before)       39,711  6,945   None
+Columns of 9                42,733  7,505   36:1 payload select and a 6-bit slot tag
+                                            on the dispatch path
+Columns of 10               45,800  8,045   40:1 payload select and a 6-bit slot tag
+                                            on the dispatch path
+Slots issued in the cycle   39,739  6,945   The issue scan from lane_eligible into
+counted as free                             the room check, resolve_go and the write
+                                            enables of the payload
+Slot i into column i plus   42,447  6,956   A 4:1 select of each slot into the
+the beat count, modulo 4                    resolve stage, from registers
+7, 7, 8 and 10 slots        39,798  6,947   None
+==========================  ======  ======  ==========================================
+
 3 Latency
 =========
 
@@ -125,6 +202,10 @@ Change 5 removes a segment, and with it one cycle from the farthest
 tiles. ``checks/check_latency.py`` at 12 tiles, on the RTL of commit
 3ae5c08, gives 15 edges for tiles 8 to 11, 14 for tiles 4 to 7 and 13
 for tiles 0 to 3. DROP_BLOCKS follows a tile's count by 3 to 5 edges.
+
+Change 6 adds no stage and no cycle. ``checks/check_latency.py`` at 12
+tiles, on the RTL as changed, gives 15 edges for the farthest tiles and
+13 for the nearest.
 
 4 Size and timing
 =================
@@ -231,6 +312,14 @@ Figure                      14 tiles      12 tiles
 Cells                       55,633        52,365
 Flops                       11,438        10,632
 ==========================  ============  ============
+
+Change 6 keeps the 32 payload slots, the 5-bit slot tag, the 32:1
+payload select and the registered write enables. The columns' free
+searches are 7, 7, 8 and 10 slots long in place of 8, and each feeds
+resolve_go and the write enables through the same logic as before. The
+intake alone maps to 39,798 cells and 6,947 flops, from 39,711 and
+6,945 (section 2), which is within the spread of ABC's mapping. The top
+was not synthesized or placed with change 6.
 
 5 Verification
 ==============
@@ -408,3 +497,28 @@ The sign-off's bench, mutants and coverage, gate-level simulation,
 equivalence, crossings and the sustained rate have not yet been run at
 12 tiles. The bench's rate at 12 tiles is given in the run table in
 ``runs/`` once measured.
+
+Change 6 was verified with the runs below, on the RTL as changed at 12
+tiles. The two checks were run as their scripts, with their outputs in
+``build/checks/``.
+
+===============================================  ============================================
+Run                                              Result
+===============================================  ============================================
+``signoff run signoff/tvm_top.toml --only``      lock, design, bench (15 of 15) and coverage
+``lock,design,bench,mutants,coverage``           (100% of 1,008 lines and 318 branches) pass;
+(run h12_slots)                                  mutants 90% (27 of 30) and 100% of control
+                                                 (20 of 20); bench_quads_per_cycle 4.000
+``checks/check_latency.py`` (check-latency)      farthest 15, nearest 13 edges
+``checks/check_xstate.py`` (check-xstate)        no unknown control output after reset
+``checks/check_root_gate.py`` (check-root-gate)  pass, no violation, latest gated edge 7
+                                                 edges after the quiet point
+Testbench workload on 40 seeds of the            4.000 in 38 of 40 at 12 tiles (seeds 12 and
+sustained case, 12 and 14 tiles                  17 at 3.998, queue full) and 40 of 40 at 14;
+                                                 refused cycles equal to the intake alone
+===============================================  ============================================
+
+The three surviving mutants are those listed in section 5 for change 4
+(bit 2 of position_older, a tile's root gate test enable and a lane's
+reset condition). Gate-level simulation, equivalence, crossings and the
+timing of a placed or routed top were not run on change 6.

@@ -186,15 +186,15 @@ where the stream changes between one-window and four-window beats.
 ~~~~~~~~~~~~~~~~~
 
 The issue queue holds 16 entries. Their payloads stay in 32 fixed payload
-slots, arranged as four columns of eight, and only a small tag moves
-through the collapsing order of 16 positions. The fields of each position
-are listed below.
+slots, arranged as four columns of 7, 7, 8 and 10 slots, and only a small
+tag moves through the collapsing order of 16 positions. The fields of each
+position are listed below.
 
 ============  =====  ===================================================
 Field         Bits   Content
 ============  =====  ===================================================
 valid         1      The position holds an entry
-slot          5      Payload slot of the entry, 4 x row + column
+slot          5      Payload slot of the entry, column base + row
 tile          4      Target tile
 close         1      The entry is a close
 older         4      Entries of the same tile ahead of it in the queue
@@ -209,13 +209,44 @@ slot reads its payload through a 32:1 selection. Because all valid slots
 are written, dropped or not, the write enables come from registers. Only
 the slots that survive the lookup mark their payload slot used, when they
 leave the resolve stage, and a payload slot is freed on the edge on which
-its entry issues. Up to 20 entries hold a payload slot (16 in the queue
-and four in the append register), and the columns fill unevenly. With
-seven slots per column the sustained workload of the testbench ran at
-3.946 quads per cycle at 14 tiles, with a column full in 27 of its
-cycles. With eight per column it ran at 4.000 at 14 tiles (bench
-``workload`` at commit 1953fad). The rate at 12 tiles is given in the
-run table in ``runs/`` once measured.
+its entry issues. The columns and their payload slots are listed below.
+
+======  =====  ==========  ================================
+Column  Slots  Base        Peak use, sustained case
+======  =====  ==========  ================================
+0       7      0           5
+1       7      7           6
+2       8      14          7
+3       10     22          8
+======  =====  ==========  ================================
+
+Up to 20 entries hold a payload slot (16 in the queue and four in the
+append register), and the columns fill unevenly. The entries of one
+window leave in stream order, so the entry from slot i of a one-window
+beat issues i cycles after the entry from slot 0, and the later columns
+hold their entries longer. With eight slots in every column the sustained
+workload of the testbench ran at 3.998 quads per cycle at 12 tiles
+(sign-off run h12_bench, ``test=workload,case=sustained``), and
+quad_ready fell at stream cycle 1951. In the cycle before, column 3 held
+8 entries and columns 0 to 2 held 4 each. The four column-3 entries that
+issued in that cycle freed their slots only on the edge, too late for
+the beat in the resolve stage.
+
+The sizes were set from the intake simulated alone on the testbench's
+stimulus timing, which reproduces the bench's refused cycles exactly,
+over the sustained case of 240 generator seeds at 12 and at 14 tiles.
+Wherever no column was full, the columns peaked at 5, 5, 6 and 7
+slots, or at 5, 6, 7 and 8 when the queue filled. Each column therefore
+has at least one slot above its peak, and none was full in any of these
+runs. Column 0 is given a second spare slot because it peaked at 6 when
+a 17-entry queue was tried.
+
+The queue itself limits the rate in a few of these runs. In 5 of 240
+seeds at 12 tiles and 1 of 240 at 14, quad_ready falls for one cycle
+because the queue holds its 16 entries and only three different tiles,
+so that three entries issue and the four of the append register do not
+fit. The committed sustained case is not one of them. With 17 queue
+positions and these columns all 480 runs gave 4.000.
 
 An entry is eligible when it is the first of its tile and is not held. A
 close is held while the drain-busy bit of its tile is set. Up to four

@@ -38,8 +38,8 @@ module tvm_intake #(
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int SLOT_DEPTH  = 8;
-  localparam int NUM_SLOTS   = 4 * SLOT_DEPTH;
+  localparam int NUM_SLOTS   = 32;
+  localparam int SLOT_DEPTH  = 10;
   localparam int SEARCH_BITS = 2 * NUM_TILES;
 
   localparam logic [1:0] KIND_QUAD  = 2'd0;
@@ -399,9 +399,13 @@ module tvm_intake #(
   // Payload slots
   // ============================================================
 
-  // Slot i of a beat is only ever stored in column i (payload slots
-  // 4e+i), so the payload has no write select. Each column frees its
-  // slots one by one as their entries issue.
+  // Slot i of a beat is only ever stored in column i, so the payload
+  // has no write select. The entries of one window leave in stream
+  // order, so a column holds its entries longer the later its slot in
+  // the beat, and the later columns are deeper.
+  localparam int COLUMN_DEPTH [4] = '{7, 7, 8, 10};
+  localparam int COLUMN_BASE  [4] = '{0, 7, 14, 22};
+
   logic [NUM_SLOTS-1:0]                 slot_used;
   logic [NUM_SLOTS-1:0][1:0]            slot_kind;
   logic [NUM_SLOTS-1:0][131:0]          slot_data;
@@ -415,10 +419,10 @@ module tvm_intake #(
       column_write[i] = '0;
       write_slot[i]   = '0;
       column_ready[i] = ~resolve_valid[i];
-      for (int e = SLOT_DEPTH - 1; e >= 0; e--) begin
-        if (!slot_used[4*e+i]) begin
+      for (int e = COLUMN_DEPTH[i] - 1; e >= 0; e--) begin
+        if (!slot_used[COLUMN_BASE[i]+e]) begin
           column_write[i] = SLOT_DEPTH'(1) << e;
-          write_slot[i]   = 5'(4*e + i);
+          write_slot[i]   = 5'(COLUMN_BASE[i] + e);
           column_ready[i] = 1'b1;
         end
       end
@@ -430,11 +434,11 @@ module tvm_intake #(
   // Every valid slot of the beat is written, dropped or not, so the
   // write enables come from registers.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < SLOT_DEPTH; e++) begin
-      for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int e = 0; e < COLUMN_DEPTH[i]; e++) begin
         if (resolve_full && resolve_valid[i] && column_write[i][e]) begin
-          slot_kind[4*e+i] <= resolve_kind[i];
-          slot_data[4*e+i] <= resolve_data[i];
+          slot_kind[COLUMN_BASE[i]+e] <= resolve_kind[i];
+          slot_data[COLUMN_BASE[i]+e] <= resolve_data[i];
         end
       end
     end
@@ -778,9 +782,9 @@ module tvm_intake #(
   logic [NUM_TILES-1:0][2:0]       tile_added;
 
   always_comb begin
-    for (int e = 0; e < SLOT_DEPTH; e++)
-      for (int i = 0; i < 4; i++)
-        slot_taken[4*e+i] = resolve_go & slot_ok[i] & column_write[i][e];
+    for (int i = 0; i < 4; i++)
+      for (int e = 0; e < COLUMN_DEPTH[i]; e++)
+        slot_taken[COLUMN_BASE[i]+e] = resolve_go & slot_ok[i] & column_write[i][e];
 
     close_issued = '0;
     for (int p = 0; p < QUEUE_DEPTH; p++)
