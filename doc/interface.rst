@@ -171,9 +171,9 @@ queue while the previous window of its tile is still draining, and all
 later entries of that tile wait behind it. Entries of other tiles pass it.
 
 A beat is looked up when the payload store has room in the column of each
-of its valid slots (eight entries per slot position) and the append
-register, which holds one looked-up beat for a cycle, is free or empties
-in the same cycle. The append register empties into the queue when the
+of its valid slots (7, 7, 8 and 10 entries for slot positions 0 to 3)
+and the append register, which holds one looked-up beat for a cycle, is
+free or empties in the same cycle. The append register empties into the queue when the
 queue's occupancy, less the entries issued in the same cycle, plus the
 beat's surviving slots is at most 16. Otherwise the beat waits in the skid
 buffer, and quad_ready falls when the skid buffer is full.
@@ -181,6 +181,11 @@ buffer, and quad_ready falls when the skid buffer is full.
 A tile takes one slot per cycle. The stream is therefore taken at four
 quads per cycle whenever every 16 consecutive quads hold at most four of
 any one window and no close is held.
+
+The queue can still refuse one beat when its 16 entries belong to only
+three tiles, because only three then issue. This was seen in 5 of 240
+generated sustained streams at 12 tiles and in 1 of 240 at 14 (section
+3.1.1 of the specification).
 
 3.5 Latency
 -----------

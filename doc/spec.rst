@@ -177,9 +177,10 @@ slots is at most 16. Otherwise the beat waits, the compare stage holds,
 and quad_ready falls when the skid buffer is full.
 
 The issues of the same cycle must be counted. Under the rate condition of
-section 3.4 of the interface specification an entry waits at most four
-cycles, which leaves up to 12 entries after an issue and 16 after the
-append. A check against the occupancy before the issue would refuse beats
+section 3.4 of the interface specification an entry mostly waits at most
+four cycles, which leaves up to 12 entries after an issue and 16 after the
+append. Section 3.1.1 gives the streams in which entries wait longer and
+the queue fills. A check against the occupancy before the issue would refuse beats
 where the stream changes between one-window and four-window beats.
 
 3.1.1 Issue queue
