@@ -198,7 +198,7 @@ signoff-top: top-final
 # into build/signoff/steps.txt.
 SIGNOFF_STEPS := signoff-tile signoff-top check-latency check-xstate check-slvt check-outline \
                  check-scan-shift check-scan-shift-top check-clock-spread check-flat-timing check-skew \
-                 check-idle-power check-root-gate
+                 check-idle-power check-root-gate check-ir-neighbours
 
 .PHONY: signoff signoff-top
 signoff:

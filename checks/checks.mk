@@ -124,3 +124,30 @@ check-clock-spread:
 	  echo "check-clock-spread: $$corner leaf spread $$spread ps, limit $(CHECK_SPREAD_PS) ps"; \
 	  awk -v s=$$spread -v l=$(CHECK_SPREAD_PS) 'BEGIN { exit !(s <= l) }' || status=1; \
 	done; exit $${status:-0}
+
+# --------------------------------------------------------------
+# IR drop with four neighbouring tiles loaded
+# --------------------------------------------------------------
+# The sign-off gives every tile one power, so this case is judged here.
+# Tiles 0 to 3 take their power from the tile's sign-off power check on
+# the bench case neighbours, each at its own instance, and the other
+# tiles the idle power of tile 4 on the same case. The top's own cells
+# take their power from the sign-off's power check of the top on that
+# case, run on CHECK_TOP_FINAL. CHECK_IR_TOP_POWER can name another
+# instances.tsv, such as build/signoff/tvm_top/power/instances.tsv of
+# the sustained workload. The six power runs take about 12 minutes and
+# up to 4.5 GB each, two at a time, and are kept in CHECK_IR_DIR/power
+# to be made again only when an input changes. The solve takes about
+# 6 minutes and 5 GB.
+CHECK_IR_DIR       := $(CHECK_BUILD)/h_ir_neighbours
+CHECK_IR_SOURCES   ?=
+CHECK_IR_TOP_POWER ?=
+CHECK_IR_THREADS   ?= 2
+
+.PHONY: check-ir-neighbours
+
+check-ir-neighbours:
+	cd $(CHECK_ROOT) && $(CHECK_PYTHON) checks/check_ir_neighbours.py --db $(CHECK_TOP_FINAL) \
+	  --build $(CHECK_IR_DIR) --power-build $(CHECK_IR_DIR)/power --threads $(CHECK_IR_THREADS) \
+	  $(if $(CHECK_IR_SOURCES),--sources $(abspath $(CHECK_IR_SOURCES))) \
+	  $(if $(CHECK_IR_TOP_POWER),--top-power $(abspath $(CHECK_IR_TOP_POWER)))

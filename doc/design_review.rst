@@ -149,12 +149,13 @@ covered by the test or run named.
        one quad per cycle.
      - bench case ``neighbours`` (tests/gen_cases.py): tiles 0 to 3 each
        take one quad per cycle for 2,000 cycles. On it the tile reads
-       0.35% VSS and 0.33% VDD in its own sign-off IR run (7.35 mW). At the
-       top, an analysis with the sign-off's resistances and bumps and the
-       grid of commit 037dfb3, rebuilt on the first pass's database with
-       tiles 0 to 3 at 7.35 mW, reads 2.01% VSS and 1.85% VDD. The top's
-       sign-off gives every tile one power, so this case is not yet judged
-       by sign-off on a routed top (open)
+       0.35% VSS and 0.33% VDD in its own sign-off IR run (7.35 mW). The
+       top's sign-off gives every tile one power, so ``make
+       check-ir-neighbours`` judges the top: tiles 0 to 3 at their own
+       power on the case (7.41 to 7.63 mW), the others idle (0.22 mW),
+       the top's cells on the same case (50.99 mW). On the routed 14-tile
+       top of tvm_top_eco_01 it reads 1.91% VDD and 2.03% VSS against
+       2.5%; the 12-tile top is not yet routed (open)
 
 3 Review of the change to 12 tiles
 ==================================
