@@ -75,8 +75,14 @@ place_scan_pin scan_en [expr {$die_right / 2}] north
 # height.
 
 set spine_span "[expr {$spine_bottom + 1}]-[expr {$spine_top - 1}]"
-set_io_pin_constraint -region left:$spine_span \
-    -pin_names [get_ports {quad_valid[*] quad_data[*] quad_ready rst_n}]
+set west_pins [get_ports {quad_valid[*] quad_data[*] quad_ready rst_n}]
+set_io_pin_constraint -region left:$spine_span -pin_names $west_pins
 set_io_pin_constraint -region right:$spine_span \
     -pin_names [get_ports {rec_valid rec_data[*] rec_ready presetn apb_*}]
-place_pins -hor_layers {M4 M6} -ver_layers M7
+
+# Left free, the pin placer packed the 646 west pins into 40 um of the
+# 89 um spine, and global routing overflowed on 94 edges just inside
+# that edge after the tree (12 tiles, commit d2f5e50). The minimum
+# distance spreads them over the spine's height.
+set pin_distance [expr {($spine_top - $spine_bottom - 2) / [llength $west_pins]}]
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance $pin_distance
