@@ -87,6 +87,9 @@ tvm_top_eco_01 (repair)     GDS        -45.7     -833        -0.5       n/a     
 tvm_top_place_06 A2         placement  -18.7     -1,666      n/a        75139     n/a    94940
 tvm_top_place_06 A7         placement  27.9      0           n/a        33224     n/a    94830
 tvm_top_place_06 A6         placement  23.9      0           n/a        1         n/a    82121
+tvm_top_route_08 (place)    placement  20.7      0           n/a        0         n/a    82107
+tvm_top_route_08 (CTS)      CTS        -39.8     -174        7.9        n/a       n/a    83283
+tvm_top_route_08 (GRT)      GRT        n/a       n/a         n/a        198       n/a    n/a
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -131,3 +134,6 @@ tvm_top_place_06.rst places the top with signals on M2 to M7 only and
 the global-route adjustments that predict the router: trials A2 and A7
 have 14 tiles on the 60 um spine, and A6 has 12 tiles on an 89.1 um
 spine, the floorplan that the top uses from commit 3ae5c08 on.
+tvm_top_route_08.rst is the first flow run of the 12-tile top; its
+global route stopped with 198 overflowed edges, and the stages were
+started again with the west pins spread (commit 90ed7f9).
