@@ -84,6 +84,7 @@ Rows marked open are in `signoff/pending` or in the list that follows.
 | Tile static IR drop | 0.5% | 0.210% | tvm_tile_route_03, f5db626 | met |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 checks | tvm_tile_route_03, f5db626 | met |
 | Top, global-route overflow on M2 to M7 (placement) | none | 1 edge (12 tiles); 33,224 (14 tiles) | tvm_top_place_06, 3ae5c08 | open until routed |
+| Top, global-route overflow on M2 to M7 (after the tree) | none | 198 edges (12 tiles) | tvm_top_route_08, d2f5e50 | open |
 | Top, setup at SS, placement with ideal clocks | 1.0 GHz | +23.9 ps (12 tiles) | tvm_top_place_06, 3ae5c08 | met at placement |
 | Top, setup at SS, extracted (sign-off) | 0 ps | -45.7 ps, 129 endpoints (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
 | Top, hold at SS / FF, extracted (sign-off) | 0 ps | met in both modes (14 tiles) | tvm_top_eco_01, 0f1e4cf | open until rerun |
@@ -117,10 +118,14 @@ four-state, outline, tile scan-shift and root-gate checks at 12 tiles.
 
 Open:
 
-- The 12-tile top from its tree to sign-off. Its placement routes
-  globally on M2 to M7 with one overflowed edge, and the flow was started
-  from synthesis on commit 6eff3e8. Every top figure in the table that
-  says "14 tiles" is to be measured again on it.
+- The 12-tile top from its global route to sign-off. Its first flow run
+  (`runs/tvm_top_route_08.rst`, RTL of d2f5e50) placed at +20.7 ps with
+  no overflow and built its tree at -39.8 ps, hold met, but its global
+  route stopped with 198 overflowed edges, 94 of them just inside the west
+  edge, where the pin placer had packed the quad stream's 646 pins into
+  40 um. The stages were started again from the floorplan with the pins
+  spread (commit 90ed7f9). Every top figure in the table that says
+  "14 tiles" is to be measured again on it.
 - The issue queue can refuse one beat when its 16 entries belong to only
   three tiles: 5 of 240 generated sustained streams at 12 tiles lost one
   cycle (the committed case does not). A 17-entry queue gave 4.000 on all
