@@ -9,9 +9,9 @@ set eco_work $results/[file rootname $::env(ECO_OUT)]_work.odb
 set eco     $reports/[file rootname $::env(ECO_OUT)]
 set status  ${eco}_route_status.txt
 
+source [file dirname [info script]]/route_steps.tcl
 file delete $status
 read_db $eco_work
-set block [ord::get_db_block]
 
 # The router can stop with DRT-1231 (a pin without access point) on
 # a net that the repair never touched. The wires of each such net
@@ -28,22 +28,7 @@ if {[catch {tee -variable route_log $arguments} message]} {
     if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
         error "eco_route: detailed routing stopped ($message)"
     }
-    set cleared 0
-    foreach name $pins {
-        if {[string match PIN/* $name]} {
-            set term [$block findBTerm [string range $name 4 end]]
-        } else {
-            set term [$block findITerm $name]
-        }
-        if {$term eq "NULL"} {
-            error "eco_route: DRT-1231 names $name, which the database does not hold"
-        }
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
+    set cleared [clear_access_pins $pins]
     if {$cleared == 0} {
         error "eco_route: DRT-1231 on [llength $pins] pins whose nets have no wires left to remove"
     }

@@ -73,6 +73,31 @@ proc clear_nondefault_rules {} {
     return $cleared
 }
 
+# Removes the wires of the nets of the pins that DRT-1231 names, as
+# the router prints them (PIN/port or instance/pin), and returns how
+# many nets lost wires.
+proc clear_access_pins {pins} {
+    set block   [ord::get_db_block]
+    set cleared 0
+    foreach name $pins {
+        if {[string match PIN/* $name]} {
+            set term [$block findBTerm [string range $name 4 end]]
+        } else {
+            set term [$block findITerm $name]
+        }
+        if {$term eq "NULL"} {
+            error "route: DRT-1231 names $name, which the database does not hold"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            puts "route: DRT-1231 on $name, wires of [$net getName] removed"
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
 # On a database with wires the pin access step can leave a pin
 # without an access point, and the incremental pass then stops with
 # DRT-1231 (seen on the top after pass 10, on three SE pins in the
@@ -81,7 +106,6 @@ proc clear_nondefault_rules {} {
 # removed and the router starts again from the same database; the
 # incremental pass routes those nets anew.
 proc route_in_steps {first_pass last_pass args} {
-    set block [ord::get_db_block]
     set ::route_ndr_cleared [clear_nondefault_rules]
     set ::route_access_retries 0
     while {1} {
@@ -92,23 +116,7 @@ proc route_in_steps {first_pass last_pass args} {
         if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $::route_access_retries >= 4} {
             error "route: incremental pass stopped ($message) after $::route_access_retries access retries"
         }
-        set cleared 0
-        foreach name $pins {
-            if {[string match PIN/* $name]} {
-                set term [$block findBTerm [string range $name 4 end]]
-            } else {
-                set term [$block findITerm $name]
-            }
-            if {$term eq "NULL"} {
-                error "route: DRT-1231 names $name, which the database does not hold"
-            }
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                puts "route: DRT-1231 on $name, wires of [$net getName] removed"
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
+        set cleared [clear_access_pins $pins]
         if {$cleared == 0} {
             error "route: DRT-1231 on [llength $pins] pins whose nets have no wires left to remove"
         }
