@@ -181,16 +181,19 @@ reason, because it must still be run on the 12-tile top.
        the queue holds ten entries of the last four windows whatever the
        tile count. The workload opens NUM_TILES windows, 12 in place of
        14, with at most four quads of one window in any 16.
-     - none
-     - The issue queue, the payload columns and the rate condition do not
-       depend on NUM_TILES above four.
-     - bench ``workload`` at 12 tiles (FIGURE quads_per_cycle, limit 4.0),
-       not yet run. The figure at 14 tiles was 4.000
+     - moderate
+     - With fewer windows a tile comes round sooner, and with eight slots
+       in each payload column the workload refused one beat (3.998 quads
+       per cycle, sign-off run h12_bench). The columns hold 7, 7, 8 and 10
+       slots (``doc/rtl_changes.rst`` change 6).
+     - bench ``workload`` at 12 tiles: 4.000 in the function sign-off on
+       commit d2f5e50 (run h12_slots). In 5 of 240 generated sustained
+       streams the issue queue still refuses one beat (open)
    * - R3-2
      - A source keeps 13 windows open, as the 14-tile top allowed. The
-       13th open is dropped with DROP_NO_TILE and OPEN_NO_TILE, and every
-       quad of its window is dropped as not open while quad_ready stays
-       high, so the rate holds and the window's records are lost.
+       13th open is dropped with DROP_NO_TILE and OPEN_NO_TILE, and all
+       quads of its window are dropped as not open while quad_ready stays
+       high. The rate holds, and the records of the window are lost.
      - moderate
      - None in the design, whose outcome is specified (interface
        specification, section 3.3) and whose CONFIG[4:0] reads 12. The
@@ -200,12 +203,12 @@ reason, because it must still be run on the 12-tile top.
    * - R3-3
      - Crossbar at 12 tiles. The spine has three segments of four tiles,
        where at 14 the last held tiles 12 and 13 alone. Tile numbers 12
-       to 15 fit the 4-bit slot tile but are never issued, because the
+       to 15 fit the 4-bit slot tile but are not issued, because the
        free-tile search covers NUM_TILES bits. Segment 2 takes its wake
        from the bus register of segment 0, as segment 3 took it from
        segment 1. STATUS[15:12] reads 0.
      - none
-     - Every select compares with its own tile number, and no segment
+     - Each select compares with the number of its tile, and no segment
        loses the stage that its wake comes from.
      - ``checks/check_latency.py`` at 12 tiles sets blocks in each of
        tiles 0 to 11 through its select. Bench ``commands``, ``mixed``
@@ -218,8 +221,8 @@ reason, because it must still be run on the 12-tile top.
        g + 8, and the reservation of cycle g + 8 refuses the second. The
        drop sums hold 12 x 31 = 372, below the 9-bit limit of 511.
      - none
-     - The round trip and the reservation width follow NUM_SEGMENTS in
-       the RTL, so no merge on the return bus can collide.
+     - Because the round trip and the reservation width follow
+       NUM_SEGMENTS in the RTL, no merge on the return bus can collide.
      - bench ``drain`` (pulses, then held high) and ``mixed`` (random
        ready) at 12 tiles, not yet run
    * - R3-5
@@ -243,7 +246,7 @@ reason, because it must still be run on the 12-tile top.
      - none
      - The functional SDC takes the pclk chain as the last bit of the
        port, and the pin and stitch scripts count the chains from the
-       ports, so no script names a bit. The 12-tile floorplan of trial
+       ports. No script names a bit. The 12-tile floorplan of trial
        A6 placed all 368 scan pins.
      - ``make check-scan-shift-top`` and the scan targets of CI's
        floorplan check on the 12-tile top, not yet run
@@ -251,10 +254,10 @@ reason, because it must still be run on the 12-tile top.
      - Clock tree on the shorter, taller spine. Each of the eight
        register-tree stations serves 86.4 um of spine in place of 101 um,
        over 89.1 um of height in place of 60.2 um. The tile tree has six
-       columns, three in each half, and no centre column. Each tap, 2 um
-       above the centre line, drives its column's pins 42.6 and 46.5 um
-       away, against 28.1 and 32.1 um, so its wire grows from about 60
-       to 89 um.
+       columns, three in each half, and no centre column. Each tap lies
+       2 um above the centre line and drives the pins of its column 42.6
+       and 46.5 um away, against 28.1 and 32.1 um. Its wire grows from
+       about 60 to 89 um.
      - minor
      - None before the tree is built. Each half keeps three columns, and
        the difference between a tap's two pins stays at 4 um.
@@ -280,9 +283,9 @@ reason, because it must still be run on the 12-tile top.
        tvm_top_eco_01). Each VSS bump now serves 3,580 um2 of die in
        place of 2,910 um2, and the north tile row reaches 50 um beyond
        its nearest VSS bumps, as the south row already did. The bump
-       file ``signoff/tvm_top_power.toml``
-       still holds the 14-tile bumps, and 36 VDD and 54 VSS of its feed
-       points lie east of the 12-tile die's edge at 693.576 um.
+       file ``signoff/tvm_top_power.toml`` still holds the 14-tile bumps,
+       and 36 VDD and 54 VSS of its feed points lie east of the edge of
+       the 12-tile die at 693.576 um.
      - serious
      - ``make top-bumps`` must write the bump file again from the
        12-tile floorplan (336 VDD and 234 VSS points) before any IR run.

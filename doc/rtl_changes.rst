@@ -19,11 +19,10 @@ the design as changed.
 
 The reasons for changes 1 to 3 come from the first full pass of the top
 (run tvm_top_final_01), the reason for change 4 from the global route
-of run tvm_top_route_04 with its clock tree built, and the reason for
-change 5 from the placement trials A2 and A6 of run record
-tvm_top_place_06, and the reason for change 6 from the sign-off bench at
-12 tiles (run h12_bench). Timing figures are read at SS. The changes are
-listed below.
+of run tvm_top_route_04 with its clock tree built. Change 5 follows from
+the placement trials A2 and A6 of run record tvm_top_place_06, and
+change 6 from the sign-off bench at 12 tiles (run h12_bench). Timing
+figures are read at SS. The changes are listed below.
 
 ===  ======================  ===================================  ==========================================
 No.  Files                   Change                               Reason
@@ -98,12 +97,12 @@ one-hot copy of each entry's payload slot was not added, because the
 slot compare is decoded from registers while the scan runs and is
 therefore off the path.
 
-Change 5 alters only the default of the parameter, since every unit is
-written for any NUM_TILES. The statement of work accepts 12 to 16 tiles,
-and 12 is the largest count whose spine routes the top's wiring on M2
-to M7 within the die-area goal (marker specification, section 8). The
-crossbar and the drain lose their fourth segment, which at 14 tiles held
-tiles 12 and 13. What changes at the ports is listed below.
+Change 5 alters only the default of the parameter, because all units
+are written for any NUM_TILES. The statement of work accepts 12 to 16
+tiles, and 12 is the largest count whose spine routes the top's wiring
+on M2 to M7 within the die-area goal (marker specification, section 8).
+The crossbar and the drain lose their fourth segment, which at 14 tiles
+held tiles 12 and 13. What changes at the ports is listed below.
 
 =====================================  ============  ============
 Behaviour                              14 tiles      12 tiles
@@ -115,18 +114,17 @@ Latency, farthest / nearest tile       16 / 13       15 / 13
 Edges from stat_drop to DROP_BLOCKS    3 to 6        3 to 5
 =====================================  ============  ============
 
-Change 6 follows from the order in which a window's entries leave. The
-entries of one tile issue in stream order, so the entry from slot 3 of
-a one-window beat leaves three cycles after the entry from slot 0, and
-column 3 holds its entries longest. In the failing run column 3 held 8
-entries and the other columns 4 each in the cycle before the refused
-beat. The four column-3 entries that issued in that cycle freed their
-slots only on the edge, and the beat in the resolve stage waited one
-cycle. The slot i of a beat still
-goes only into column i, into its lowest free slot, and a slot is still
-freed on the edge on which its entry issues. Only the sizes of the
-columns and the numbering of the slots (column base plus row in place of
-4 x row plus column) change.
+Change 6 follows from the order in which the entries of a window leave.
+Because the entries of one tile issue in stream order, the entry from
+slot 3 of a one-window beat leaves three cycles after the entry from
+slot 0, and column 3 holds its entries longest. In the failing run
+column 3 held 8 entries and the other columns 4 each in the cycle before
+the refused beat. The four column-3 entries that issued in that cycle
+freed their slots only on the edge, and the beat in the resolve stage
+waited one cycle. Slot i of a beat still goes only into column i, into
+its lowest free slot, and a slot is still freed on the edge on which its
+entry issues. Only the sizes of the columns and the numbering of the
+slots (column base plus row in place of 4 x row plus column) change.
 
 The sizes come from a study of the sustained case over many generator
 seeds. The intake was simulated alone with the testbench's stimulus
@@ -134,8 +132,8 @@ timing, which gave the same refused cycles as the full testbench in all
 200 runs that both simulated (40 seeds of five versions of the intake).
 The sustained case was generated for the committed seed (0x5A17) and
 seeds 1 to 39, and for seeds 1000 to 1199, at 12 and at 14 tiles. The
-results over the first 40 seeds are listed below. The peaks are the most payload slots that a column held
-at the start of a cycle.
+results over the first 40 seeds are listed below. The peaks are the most
+payload slots that a column held at the start of a cycle.
 
 ==========================  ========  ===========  ==========  ============
 Columns                     Tiles     Runs at      Stall       Peak slots
@@ -149,26 +147,25 @@ Columns                     Tiles     Runs at      Stall       Peak slots
 
 Over the 200 further seeds, the columns of 8 ran at 4.000 in 163 runs at
 12 tiles and 180 at 14, and the changed columns in 197 and 199. No column
-was full in any run with the changed sizes, and every column peaked at
+was full in any run with the changed sizes, and each column peaked at
 least one slot below its size.
 
 The two stalls left at 12 tiles (seeds 12 and 17, stream cycles 1835 and
-1885), and the six left over all 480 runs (five at 12 tiles, one at 14),
-come from the queue and not from the payload. The queue then holds its
+1885) come from the queue and not from the payload, as do the six left
+over all 480 runs (five at 12 tiles, one at 14). The queue then holds its
 16 entries but only three different tiles, because whole-window beats of
 two windows arrived four beats apart while older entries of other tiles
 held the issue. Three entries issue, and the four entries of the append
-register do not fit.
-None of the payload changes below removes them. A trial with 17 queue
-positions and the changed columns ran all 480 runs at 4.000, with the
-columns at most 6, 6, 7 and 8 full. The same trial with columns of 6, 7,
-9 and 10 filled column 0 in five runs, and column 0 therefore has two
-slots above its peak.
+register do not fit. None of the payload changes below removes them. A
+trial with 17 queue positions and the changed columns ran all 480 runs
+at 4.000, with the columns at most 6, 6, 7 and 8 full. The same trial
+with columns of 6, 7, 9 and 10 filled column 0 in five runs, and column
+0 therefore has two slots above its peak.
 
 The other candidates are compared below. Cells and flops are from the
 intake alone, synthesized by Yosys and ABC with the PDK's LVT SS cells
-at 12 tiles. Each of them ran the 40 seeds with the same two queue
-stalls at 12 tiles and none at 14.
+at 12 tiles. Each candidate other than the unchanged columns ran the 40
+seeds with the same two queue stalls at 12 tiles and none at 14.
 
 ==========================  ======  ======  ==========================================
 Candidate                   Cells   Flops   Cost on the paths

@@ -222,10 +222,10 @@ Column  Slots  Base        Peak use, sustained case
 ======  =====  ==========  ================================
 
 Up to 20 entries hold a payload slot (16 in the queue and four in the
-append register), and the columns fill unevenly. The entries of one
-window leave in stream order, so the entry from slot i of a one-window
+append register), and the columns fill unevenly. Because the entries of
+one window leave in stream order, the entry from slot i of a one-window
 beat issues i cycles after the entry from slot 0, and the later columns
-hold their entries longer. With eight slots in every column the sustained
+hold their entries longer. With eight slots in each column the sustained
 workload of the testbench ran at 3.998 quads per cycle at 12 tiles
 (sign-off run h12_bench, ``test=workload,case=sustained``), and
 quad_ready fell at stream cycle 1951. In the cycle before, column 3 held
@@ -233,21 +233,22 @@ quad_ready fell at stream cycle 1951. In the cycle before, column 3 held
 issued in that cycle freed their slots only on the edge, too late for
 the beat in the resolve stage.
 
-The sizes were set from the intake simulated alone on the testbench's
-stimulus timing, which reproduces the bench's refused cycles exactly,
-over the sustained case of 240 generator seeds at 12 and at 14 tiles.
-Wherever no column was full, the columns peaked at 5, 5, 6 and 7
-slots, or at 5, 6, 7 and 8 when the queue filled. Each column therefore
+The sizes were set by simulating the intake alone on the stimulus
+timing of the testbench, over the sustained case of 240 generator seeds
+at 12 and at 14 tiles. Where both were run, this simulation refused the
+same cycles as the bench. Wherever no column was full, the columns
+peaked at 5, 5, 6 and 7 slots, or at 5, 6, 7 and 8 when the queue
+filled. Each column therefore
 has at least one slot above its peak, and none was full in any of these
 runs. Column 0 is given a second spare slot because it peaked at 6 when
 a 17-entry queue was tried.
 
 The queue itself limits the rate in a few of these runs. In 5 of 240
 seeds at 12 tiles and 1 of 240 at 14, quad_ready falls for one cycle
-because the queue holds its 16 entries and only three different tiles,
-so that three entries issue and the four of the append register do not
-fit. The committed sustained case is not one of them. With 17 queue
-positions and these columns all 480 runs gave 4.000.
+because the queue holds its 16 entries and only three different tiles.
+Three entries issue, and the four of the append register do not fit.
+The committed sustained case is not one of them. With 17 queue
+positions and these columns, all 480 runs gave 4.000.
 
 An entry is eligible when it is the first of its tile and is not held. A
 close is held while the drain-busy bit of its tile is set. Up to four
@@ -491,26 +492,27 @@ arbiter use the west and east ends of the spine.
 
 Signals route on M2 to M7. M7 runs vertically over the tiles, and M8 and
 M9 carry a power mesh over the whole die, joined by stacked vias to the
-tiles' M6 straps and the spine's M5 and M6 straps. The top's horizontal
-wiring therefore has only M2, M4 and M6 in the spine, and the spine's
-height is set by it. The quad stream enters on the west edge, and the
-work records and APB leave on the east edge. Scan pins are placed on the
-north and south edges.
+tiles' M6 straps and the spine's M5 and M6 straps. The horizontal
+wiring of the top therefore has only M2, M4 and M6 in the spine, and it
+sets the height of the spine. The quad stream enters on the west edge,
+and the work records and APB leave on the east edge. Scan pins are
+placed on the north and south edges.
 
 At its busiest point the spine carries eastward the four-slot bus
 (4 x 139 bits), the return bus (61 bits), the grant bus, the drain jobs
 and the reset pipeline, about 700 signals. On half of the M4 and M6
 tracks (20.8 and 15.6 tracks per um) they would need
 700 / (0.5 x 36.4) = 38 um. That count leaves out the local nets of the
-top's own cells, which use the same layers, and it proved far too small.
+top cells, which use the same layers, and it proved far too small.
+
 The 14-tile top had a spine of 60 um (223 rows, 60.21 um) on a die of
-809.784 x 172.530 um. Placed at density 0.40 and routed globally on M2
-to M7, with 0.65, 0.50 and 0.40 of the M2, M3 and M4 tracks and 0.15 of
-those above held back (the adjustments whose overflow located the
-router's failures in run tvm_top_place_05), it overflowed on 75,139
-edges (M2 31,564, M4 24,910, M6 11,743) with 1,835,880 um of wire, and
-setup after placement was -18.7 ps (trial A2, run record
-tvm_top_place_06). The routed 14-tile runs (tvm_top_route_05 to
+809.784 x 172.530 um. In trial A2 (run record tvm_top_place_06) it was
+placed at density 0.40 and routed globally on M2 to M7, with 0.65, 0.50
+and 0.40 of the M2, M3 and M4 tracks and 0.15 of those above held back.
+These are the adjustments whose overflow located the router's failures
+in run tvm_top_place_05. The top overflowed on 75,139 edges (M2 31,564,
+M4 24,910, M6 11,743) with 1,835,880 um of wire, and setup after
+placement was -18.7 ps. The routed 14-tile runs (tvm_top_route_05 to
 tvm_top_eco_01) therefore had to route 1,727 signal nets on M8, which is
 reserved for power. Their M8 spacing markers stayed open, and detailed
 routing took about six hours.
@@ -537,11 +539,11 @@ Die area        693.576 x 201.42                               139,700 um2
 ==============  =============================================  =================
 
 The spine runs from y = 56.16 to 145.26 um. Its M2, M4 and M6 tracks
-span 89.1 um, 48% more than those of the 14-tile spine. The same
-placement flow on this floorplan, at density 0.55 with the same
-adjustments, overflowed on 1 edge of M2 with 1,467,939 um of wire, and
-setup after placement was +23.9 ps with ideal clocks (trial A6, run
-record tvm_top_place_06).
+span 89.1 um, 48% more than those of the 14-tile spine. In trial A6
+(run record tvm_top_place_06), the same placement flow on this
+floorplan, at density 0.55 with the same adjustments, overflowed on 1
+edge of M2 with 1,467,939 um of wire. Setup after placement was +23.9 ps with ideal
+clocks.
 
 5 Clocking
 ==========
@@ -664,17 +666,17 @@ wiring on M2 to M7 (section 4.2). The spine shrinks as tiles are added.
 Within the goal, 16 tiles leave a spine of 38.3 um (142 rows) and 14
 about 60 um, the spine that overflowed in trial A2. Twelve leave
 89.1 um, which routed globally with one overflow in trial A6 (run record
-tvm_top_place_06), so NUM_TILES is 12. The top at 12 tiles synthesizes
-to 52,365 cells (same run record), which with the tile's 23,365 gives
-12 x 23,365 + 52,365 = 332,745 cells in all.
+tvm_top_place_06). NUM_TILES is therefore 12. The top at 12 tiles
+synthesizes to 52,365 cells (same run record), which with the tile's
+23,365 gives 12 x 23,365 + 52,365 = 332,745 cells in all.
 
 NUM_TILES was first the even count that brought NUM_TILES times the tile
 plus the top nearest 400,000 cells. On the top with 16 tiles, 16 gave
-427,750 and 14 gave 381,020, and the top at 14 tiles, with the append
+427,750 and 14 gave 381,020. The top at 14 tiles, with the append
 register and eight payload slots per column (section 3.1), had 55,854
-cells, 382,964 in all. Its logic cells without buffers and ties were
-50,430 after layout. That rule did not look at the spine, which at 14
-tiles could not carry the top's wiring on M2 to M7.
+cells, 382,964 in all, and 50,430 logic cells without buffers and ties
+after layout. That rule took no account of the spine, which at 14 tiles
+could not carry the wiring of the top on M2 to M7.
 
 At RTL freeze the top's planned size became 50,000 cells, its
 synthesized count at that time, and the size check passed against it at

@@ -30,15 +30,15 @@ columns and is 693.576 um wide, and the goal leaves a spine of 330 rows,
 Trials
 ======
 
-Each trial ran the flow's placement stage (a copy of ``place.tcl`` that
-sets the global-route adjustments before global placement, as the
-stage now does) on four threads in a folder of its own, from the
-synthesis and floorplan of the build of commit 8ca7264, with signals on
-M2 to M7 and adjustments of 0.65, 0.50, 0.40 and 0.15 on M2, M3, M4
-and above, the values whose overflow marked the router's failures in
+Each trial ran the flow's placement stage on four threads in a separate
+folder, from the synthesis and floorplan of the build of commit 8ca7264.
+The stage was a copy of ``place.tcl`` that sets the global-route
+adjustments before global placement, as the stage now does. Signals
+used M2 to M7, with adjustments of 0.65, 0.50, 0.40 and 0.15 on M2, M3,
+M4 and above, the values whose overflow marked the router's failures in
 tvm_top_place_05. The placement stage ends with a global route of the
-placed top, whose overflow the table gives. WNS and TNS are setup at SS
-with placement parasitics and ideal clocks.
+placed top. The trials are listed below, with WNS and TNS for setup at
+SS with placement parasitics and ideal clocks.
 
 =====  =====  ==========  =======  ============  ===========  ============  ===========
 Trial  Tiles  Spine (um)  Density  Routability   WNS / TNS    Overflow      Wire (um)
@@ -52,27 +52,27 @@ A6     12     89.10       0.55     placer        +23.9 / 0    1             1,46
                                    estimate
 =====  =====  ==========  =======  ============  ===========  ============  ===========
 
-The overflow of A2 sits on M2 (31,564), M4 (24,910) and M6 (11,743), and
-that of A7 on M4 (11,521), M6 (9,766) and M2 (8,723): the spine's
-horizontal layers. A6 overflowed on one M2 edge.
+The overflow of A2 lies on M2 (31,564), M4 (24,910) and M6 (11,743), and
+that of A7 on M4 (11,521), M6 (9,766) and M2 (8,723). These are the
+horizontal layers of the spine. A6 overflowed on one M2 edge.
 
 Three further trials asked the placer to judge routability by global
 routing (``-routability_use_grt``): A3 (14 tiles, density 0.55), A4 (14
 tiles, 0.45) and A5 (12 tiles, 0.55). The placer's best routing
 congestion figure (its ratio of demand to capacity over the most
-congested edges) was 1.417 for A3, 1.399 for A4 and 1.102 for A5, so a
-lower density did not help where the tile count did. All three then
+congested edges) was 1.417 for A3, 1.399 for A4 and 1.102 for A5. A
+lower density did not help, but a lower tile count did. All three then
 stopped with a floating-point exception in the detailed placer's macro
 check while repair_design ran inside the timing-driven placement
-(``dpl::Opendp::pointOffMacro`` in the stack), so they gave no overflow
+(``dpl::Opendp::pointOffMacro`` in the stack) and gave no overflow
 figure. Runs of A3 and A5 without timing-driven placement were
 925 ps short of timing after placement and were not used.
 
 Fix
 ===
 
-NUM_TILES is 12 (``rtl/tvm_top.sv``), the spine 89.1 um
-(``TOP_SPINE_HEIGHT``), signals route on M2 to M7 again, and the flow
+NUM_TILES is 12 (``rtl/tvm_top.sv``), and the spine is 89.1 um
+(``TOP_SPINE_HEIGHT``). Signals route on M2 to M7 again, and the flow
 sets the adjustments of the trials for both global placement and global
 routing (commit 3ae5c08). The die is 693.576 x 201.420 um, 139,700 um2.
 The synthesized top has 52,365 cells at 12 tiles, against 55,633 at 14.
@@ -81,4 +81,4 @@ Not checked here
 ================
 
 The trials stop at placement. The 12-tile top's clock tree, global
-route, detailed route and sign-off are the next run's.
+route, detailed route and sign-off are left to the next run.

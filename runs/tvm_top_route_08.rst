@@ -9,14 +9,16 @@ tvm_top_route_08: first flow run of the 12-tile top
 Run
 ===
 
-``make top-route TOP_THREADS=10`` on the flow and RTL of commit d2f5e50:
-12 tiles on an 89.1 um spine, signals on M2 to M7, the global-route
-adjustments of tvm_top_place_06 (0.65, 0.50, 0.40 and 0.15) for the
-placer and the router, BUFx3 delay chains, the clock tree without a
-non-default rule and the payload columns of 7, 7, 8 and 10 slots. The
-stages ran from synthesis, and the global-route stage stopped.
+The run is ``make top-route TOP_THREADS=10`` on the flow and RTL of
+commit d2f5e50. The top has 12 tiles on an 89.1 um spine, signals on M2
+to M7 and the payload columns of 7, 7, 8 and 10 slots. The placer and
+the router use the global-route adjustments of tvm_top_place_06 (0.65,
+0.50, 0.40 and 0.15), the delay chains are BUFx3, and the clock tree is
+built without a non-default rule. The stages ran from synthesis, and the
+global-route stage stopped.
 
-The table gives setup at SS and hold as the worse of SS and FF.
+The figures of each stage are listed below, with setup at SS and hold
+as the worse of SS and FF.
 
 =====================  ==========  ==========  =========  ==============
 Stage                  WNS (ps)    TNS (ps)    Hold (ps)  Overflow
@@ -27,8 +29,8 @@ Tree, after repair     -39.8       -173.7      +7.9       n/a
 Global route           n/a         n/a         n/a        198 edges
 =====================  ==========  ==========  =========  ==============
 
-The clock stage placed the top registers at 697.6 ps (spread 33.0 ps)
-and the tiles' registers at 701.0 ps (spread 18.0 ps), against about
+The clock tree reached the top registers at 697.6 ps (spread 33.0 ps)
+and the tile registers at 701.0 ps (spread 18.0 ps), against about
 780 ps on the 14-tile top before its trim.
 
 Global route
@@ -45,22 +47,28 @@ and stopped:
    Total                           10 / 4 / 198
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Of the 198 overflowed edges, 94 lie at x = 5 to 10 um, just inside the
-west edge, on nets of the quad stream, and most of the rest between
-x = 95 and 130 um, spread over the spine's height. The pin placer had
-packed the 646 pins of the west edge into y = 85 to 125 um of the
-spine's 56 to 145 um, 91 pins in 5 um at the densest.
+Of the 198 overflowed edges, 94 lie on nets of the quad stream at
+x = 5 to 10 um, just inside the west edge. Most of the rest lie between
+x = 95 and 130 um, spread over the height of the spine. The pin placer
+had packed the 646 pins of the west edge into y = 85 to 125 um of the
+spine's 56 to 145 um, with 91 pins in 5 um at the densest point.
 
 The first run of the same stage, on the RTL before the payload change,
 was stopped after 25 iterations, because global routing gave up the
-clock tree's non-default rule one net at a time (GRT-0273); the tree
+clock tree's non-default rule one net at a time (GRT-0273). The tree
 is now built without it (commit 9a8c3e1).
 
 Fix
 ===
 
-The west pins keep a minimum distance of the spine's height over
-their number (commit 90ed7f9). On the new floorplan they lie between
-y = 65 and 145 um, at most 61 in 5 um. The stages from the floorplan
+The minimum distance between west pins is now the spine height divided
+by their number (commit 90ed7f9). On the new floorplan they lie between
+y = 65 and 145 um, with at most 61 in 5 um. The stages from the floorplan
 on were started again on that commit, and their figures follow in
 this record once the global route has passed.
+
+Not checked here
+================
+
+The run stopped in global routing. Detailed routing and sign-off of the
+12-tile top did not run.
