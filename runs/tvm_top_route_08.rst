@@ -64,8 +64,11 @@ Fix
 The minimum distance between west pins is now the spine height divided
 by their number (commit 90ed7f9). On the new floorplan they lie between
 y = 65 and 145 um, with at most 61 in 5 um. The stages from the floorplan
-on were started again on that commit, and their figures follow in
-this record once the global route has passed.
+on were started again on that commit. The new placement gave setup
++8.8 ps with ideal clocks and 3 overflowed edges in the placement
+stage's global route, where the first gave +20.7 ps and none. The
+global route after the tree had not ended when this record was
+written.
 
 Not checked here
 ================

@@ -124,7 +124,9 @@ Open:
   route stopped with 198 overflowed edges, 94 of them just inside the west
   edge, where the pin placer had packed the quad stream's 646 pins into
   40 um. The stages were started again from the floorplan with the pins
-  spread (commit 90ed7f9). Every top figure in the table that says
+  spread (commit 90ed7f9): placement at +8.8 ps with 3 overflowed edges
+  at the placement stage's global route, and the tree and global route
+  still running. Every top figure in the table that says
   "14 tiles" is to be measured again on it.
 - The issue queue can refuse one beat when its 16 entries belong to only
   three tiles: 5 of 240 generated sustained streams at 12 tiles lost one
