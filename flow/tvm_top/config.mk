@@ -59,6 +59,13 @@ export TOP_SCAN_MAX_CHAIN = 350
 # route, tvm_top_route_05); at 0.55 global routing had no overflow,
 # less demand, and setup -26.9 ps (tvm_top_route_06).
 export PLACE_DENSITY      = 0.55
+
+# The placer's routability estimate and the placement stage's closing
+# global route use the adjustments that overflowed where the 14-tile
+# router failed (tvm_top_place_05): M2 to M4 keep 35, 50 and 60% of
+# their tracks. They judge a placement; the global route of the
+# routing stage uses its own, below.
+export PLACE_LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.15 M6 0.15 M7 0.15
 export PLACE_PAD_SITES    = 0
 
 # The worst path of tvm_top_route_04 lost 49 ps to the clock tree
@@ -133,12 +140,21 @@ export REPAIR_PASSES         = 1
 # With 0.10 on every layer, global routing filled M2 to M4 over the
 # intake to 80 to 100% (tvm_top_route_04), and the first detailed
 # route left 96,896 markers there, mostly shorts and end-of-line
-# spacing on M2 at the cells' pins (tvm_top_final_01). At 0.50, 0.30
-# and 0.25 on M2 to M4 global routing showed no overflow where the
-# router of tvm_top_route_06 then failed, and at these values it
-# overflowed exactly there (tvm_top_place_05), so they are the ones
-# that predict the router. The placer reads them too.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.65 M3 0.50 M4 0.40 M5 0.15 M6 0.15 M7 0.15
+# spacing on M2 at the cells' pins (tvm_top_final_01). The placement
+# adjustments (above) mark where the router fails, but on the routed
+# stage they cost the clock: on the 12-tile top, global routing with
+# them needed 17 overflow iterations, which routed the clock trunks in
+# the intake's stretch at three to four times their length, so that
+# the top registers' clock spread over 248 ps and setup read -551.5 ps
+# (tvm_top_route_09). At 0.25 on M2 to M4, the value on which the
+# tile, placed at 0.62, routes clean, the same database routed in 8
+# iterations, the longest trunk's guides fell from 3.7 to 1.7 times
+# its pins' half-perimeter, and the balance gave a spread of 32.7 ps
+# and setup -125.7 ps before repair. At 0.50, 0.30 and 0.25 on M2 to
+# M4 the 14-tile global route showed no overflow where its router then
+# failed (tvm_top_route_06), so with these values the router's markers,
+# not the global route's overflow, judge the intake's stretch.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
 # ==============================================================
 # Repair at global route

@@ -28,7 +28,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 source $::env(FASTROUTE_TCL)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(PLACE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 if {$::env(PLACE_PAD_SITES) > 0} {
@@ -83,7 +83,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Cells by flavour: $flavours"
 
 # Congestion and picture
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(PLACE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/3_place_congestion.rpt
