@@ -1,5 +1,5 @@
 .. ==============================================================
-.. design_review.rst: review findings against the plan
+.. design_review.rst: review findings against the specification
 .. ==============================================================
 
 =====================
@@ -25,17 +25,17 @@ covers it. Testbench runs are named by their ``+test`` plusarg in
      - Fix
      - Covered by
    * - DR-1
-     - Beat [open 7, quad 7, quad 7, quad 7] looked up all slots at once, so
-       the three quads were dropped as not open. [close 7, open 7, quad 7]
-       failed alike.
+     - The beat [open 7, quad 7, quad 7, quad 7] looked up all slots at
+       once, and the three quads were dropped as not open. The beat
+       [close 7, open 7, quad 7] failed in the same way.
      - serious
      - Lookup in stream order, each slot also compared with the commands in
        earlier slots of its beat.
      - bench ``commands``: both beats, commands in every slot position
    * - DR-2
-     - Close A and open B on one tile a cycle apart: A's last quad was
-       mapped with B's size and origin and A's records left with B's
-       identifier.
+     - Close A and open B on one tile a cycle apart. The last quad of A
+       was mapped with the size and origin of B, and the records of A left
+       with the identifier of B.
      - serious
      - A window context per bank, written by an open for the bank that the
        input stage fills next, and a bank bit on every slot.
@@ -49,17 +49,17 @@ covers it. Testbench runs are named by their ``+test`` plusarg in
      - bench ``workload`` (FIGURE quads_per_cycle, limit 4.0) and
        ``random_order`` (for information)
    * - DR-4
-     - A 1024x32 texture set block row 4, which does not exist, and u = 0
-       gave texel -1, so edge pixels were counted as drops.
+     - A 1024x32 texture set block row 4, which does not exist. With u = 0
+       the texel was -1, and edge pixels were therefore counted as drops.
      - moderate
      - Texel coordinates clamped to the texture at the chosen level before
        the block map.
      - bench ``commands``: log2 sizes 4 to 6, UVs 0 and 0xFFFF, non-square
    * - DR-5
      - A window with no set block sent a job of zero words that was never
-       granted, and the next close on that tile waited for ever.
+       granted, and the next close on that tile waited indefinitely.
      - serious
-     - The intake's own drain-busy bit per tile, and one zero-mask record
+     - A drain-busy bit per tile in the intake, and one zero-mask record
        flagged last for an empty window.
      - bench ``commands``: empty windows, all blocks outside, tile reuse
    * - DR-6
@@ -71,11 +71,11 @@ covers it. Testbench runs are named by their ``+test`` plusarg in
      - bench ``mixed`` (random ready) and ``drain`` (pulses, then held
        high at one record per cycle)
    * - DR-7
-     - A closed root gate stopped the synchronous reset, so tile flops kept
-       their power-up values.
+     - A closed root gate stopped the synchronous reset, and the tile flops
+       kept their power-up values.
      - serious
-     - Every gate in front of reset registers is open while its reset is
-       asserted.
+     - Each gate in front of reset registers is held open while its reset
+       is asserted.
      - bench ``resets`` from random start states, gate simulation from
        random and all-ones starts, four-state reset run
    * - DR-8
@@ -90,8 +90,8 @@ covers it. Testbench runs are named by their ``+test`` plusarg in
      - The tile's south half started at 63% (71% with scan) against 45% in
        the bitmap half.
      - moderate
-     - Bands sized by area: the bitmap in the north 40% of the height and
-       the datapath in the south 60%.
+     - Bands sized by area, with the bitmap in the north 40% of the height
+       and the datapath in the south 60%.
      - tile placement run, density map in ``runs/``
    * - DR-10
      - Point sources 50 um apart gave 2.7% drop at 1.6 W/mm2, against a
@@ -131,8 +131,8 @@ covered by the test or run named.
        core wrote the mixed value.
      - serious
      - Both edges of each reset are synchronized by two flops. The address
-       and data holding registers have no reset, so a write is whole or
-       not done.
+       and data holding registers have no reset, and a write is therefore
+       done whole or not at all.
      - bench ``resets``: presetn in each cycle of a write's crossing
    * - R2-3
      - Width 256, a half-texel difference and bias +1.0 gave level 1,
@@ -142,20 +142,20 @@ covered by the test or run named.
      - bench ``lod`` and the model's unit tests
    * - R2-4
      - After reset the first four opens bind tiles 0 to 3, which are
-       neighbours, so a permitted steady load concentrates current where
-       the IR split assumed it spread.
+       neighbours. A permitted steady load therefore concentrates current
+       where the IR split assumed it spread.
      - moderate
      - Static IR at both levels with four neighbouring tiles each taking
        one quad per cycle.
-     - bench case ``neighbours`` (tests/gen_cases.py): tiles 0 to 3 each
-       take one quad per cycle for 2,000 cycles. On it the tile reads
-       0.35% VSS and 0.33% VDD in its own sign-off IR run (7.35 mW). The
-       top's sign-off gives every tile one power, so ``make
-       check-ir-neighbours`` judges the top: tiles 0 to 3 at their own
-       power on the case (7.41 to 7.63 mW), the others idle (0.22 mW),
-       the top's cells on the same case (50.99 mW). On the routed 14-tile
-       top of tvm_top_eco_01 it reads 1.91% VDD and 2.03% VSS against
-       2.5%; the 12-tile top is not yet routed (open)
+     - bench case ``neighbours`` (tests/gen_cases.py), in which tiles 0 to
+       3 each take one quad per cycle for 2,000 cycles. On it the tile
+       reads 0.35% VSS and 0.33% VDD in the tile sign-off IR run
+       (7.35 mW). The top sign-off gives all tiles one power, and
+       ``make check-ir-neighbours`` therefore judges the top with tiles 0
+       to 3 each at its power on the case (7.41 to 7.63 mW), the others
+       idle (0.22 mW) and the top cells on the same case (50.99 mW). On
+       the routed 14-tile top of tvm_top_eco_01 it reads 1.91% VDD and
+       2.03% VSS against 2.5%. The 12-tile top is not yet routed (open)
 
 3 Review of the change to 12 tiles
 ==================================
@@ -185,7 +185,7 @@ reason, because it must still be run on the 12-tile top.
      - With fewer windows a tile comes round sooner, and with eight slots
        in each payload column the workload refused one beat (3.998 quads
        per cycle, sign-off run h12_bench). The columns hold 7, 7, 8 and 10
-       slots (``doc/rtl_changes.rst`` change 6).
+       slots (RTL changes after freeze, section 2, change 6).
      - bench ``workload`` at 12 tiles: 4.000 in the function sign-off on
        commit d2f5e50 (run h12_slots). In 5 of 240 generated sustained
        streams the issue queue still refuses one beat (open)
@@ -198,8 +198,8 @@ reason, because it must still be run on the 12-tile top.
      - None in the design, whose outcome is specified (interface
        specification, section 3.3) and whose CONFIG[4:0] reads 12. The
        integration notes (section 1) limit the source to 12 open windows.
-     - bench ``registers`` (NUM_TILES + 1 opens, one turned away), at 12
-       tiles not yet run
+     - bench ``registers`` (NUM_TILES + 1 opens, one turned away) passes
+       at 12 tiles (function sign-off on the RTL of commit d2f5e50)
    * - R3-3
      - Crossbar at 12 tiles. The spine has three segments of four tiles,
        where at 14 the last held tiles 12 and 13 alone. Tile numbers 12
@@ -212,7 +212,8 @@ reason, because it must still be run on the 12-tile top.
        loses the stage that its wake comes from.
      - ``checks/check_latency.py`` at 12 tiles sets blocks in each of
        tiles 0 to 11 through its select. Bench ``commands``, ``mixed``
-       and ``lod`` rotate over the 12 tiles, not yet run
+       and ``lod`` rotate over the 12 tiles and pass (function sign-off
+       on the RTL of commit d2f5e50)
    * - R3-4
      - Drain at 12 tiles. The reservation register shrinks from 11 to 9
        bits, and a record of segment s reaches the east end
@@ -224,18 +225,20 @@ reason, because it must still be run on the 12-tile top.
      - Because the round trip and the reservation width follow
        NUM_SEGMENTS in the RTL, no merge on the return bus can collide.
      - bench ``drain`` (pulses, then held high) and ``mixed`` (random
-       ready) at 12 tiles, not yet run
+       ready) pass at 12 tiles (function sign-off on the RTL of commit
+       d2f5e50)
    * - R3-5
      - Latency with one segment fewer. The farthest bus register is
-       that of segment 2, so the farthest tiles set on edge 15 and the
-       nearest on edge 13 (limit 16). The deepest tile enters reset on
-       edge 7, within the 8 edges that the minimum reset allows.
+       that of segment 2, and the farthest tiles therefore set on edge 15
+       and the nearest on edge 13 (limit 16). The deepest tile enters
+       reset on edge 7, within the 8 edges that the minimum reset allows.
      - none
      - The latency falls by one cycle. The minimum reset stays at 48 clk
        periods, which also covers 13 to 16 tiles.
      - ``checks/check_latency.py`` at 12 tiles on the RTL of commit
        3ae5c08: 15 edges for tiles 8 to 11, 13 for tiles 0 to 3.
-       Bench ``resets`` at the minimum length, at 12 tiles not yet run
+       Bench ``resets`` at the minimum length passes at 12 tiles
+       (function sign-off on the RTL of commit d2f5e50)
    * - R3-6
      - Scan at 12 tiles. SC falls from 208 to 184, and the pclk chain
        moves from scan_in[207] to scan_in[183]. A script that named bit

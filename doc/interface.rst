@@ -171,12 +171,13 @@ queue while the previous window of its tile is still draining, and all
 later entries of that tile wait behind it. Entries of other tiles pass it.
 
 A beat is looked up when the payload store has room in the column of each
-of its valid slots (7, 7, 8 and 10 entries for slot positions 0 to 3)
-and the append register, which holds one looked-up beat for a cycle, is
-free or empties in the same cycle. The append register empties into the queue when the
-queue's occupancy, less the entries issued in the same cycle, plus the
-beat's surviving slots is at most 16. Otherwise the beat waits in the skid
-buffer, and quad_ready falls when the skid buffer is full.
+of its valid slots (7, 7, 8 and 10 entries for slot positions 0 to 3) and
+the append register, which holds one looked-up beat for a cycle, is free
+or empties in the same cycle. The append register empties into the queue
+when the occupancy of the queue, less the entries issued in the same
+cycle, plus the surviving slots of the beat is at most 16. Otherwise the
+beat waits in the skid buffer, and quad_ready falls when the skid buffer
+is full.
 
 A tile takes one slot per cycle. The stream is therefore taken at four
 quads per cycle whenever every 16 consecutive quads hold at most four of
@@ -220,9 +221,9 @@ exact.
      139, 175, 214} that m reaches or exceeds (m >= T). Then
      L = 8p + k - 256.
 
-   The thresholds are ceil(256 x (2^(i/8) - 1)) for i = 1 to 7, so k/8 is
-   the fraction of log2 S truncated to eighths, and L is log2 of the
-   length truncated to sixteenths, from the eight leading bits of S.
+   The thresholds are ceil(256 x (2^(i/8) - 1)) for i = 1 to 7. k/8 is
+   therefore the fraction of log2 S truncated to eighths, and L is log2 of
+   the length truncated to sixteenths, from the eight leading bits of S.
 7. Bias, signed: B = L + bias, where bias is the window's LOD bias in
    signed 4.4 (an 8-bit two's complement value in sixteenths).
 8. Level: floor(B / 16), clamped to 0 to 4.
@@ -254,11 +255,12 @@ origin (ox, oy), the steps are as follows.
 The pixel's distinct blocks are the distinct pairs in
 {bx0, bx1} x {by0, by1}, of which there are one, two or four. Each
 distinct block outside the window is dropped and adds one to DROP_BLOCKS.
-The inside blocks of row by0 form set 0, and those of row by1, when by1 differs from by0, form set 1.
-A set has the word address base(l) + (by - oyl) and a mask with bit
-(bx - oxl) set for each of its inside blocks. A set with an empty mask, or
-the second set when by1 equals by0, is not made. base(l) is 0, 16, 24, 28
-and 30 for levels 0 to 4, and word 31 is never set.
+The inside blocks of row by0 form set 0, and those of row by1, when by1
+differs from by0, form set 1. A set has the word address
+base(l) + (by - oyl) and a mask with bit (bx - oxl) set for each of its
+inside blocks. A set with an empty mask, or the second set when by1
+equals by0, is not made. base(l) is 0, 16, 24, 28 and 30 for levels 0
+to 4, and word 31 is never set.
 
 6 Occupancy bitmap
 ==================
@@ -272,7 +274,7 @@ bank therefore does not depend on how sets meet.
 An open binds its window to the bank that the tile fills next. A close
 swaps the banks after all earlier slots of its tile have set their blocks
 and before any later slot sets one. A close followed at once by an open
-on the same tile therefore never mixes the two windows. The two banks
+on the same tile therefore does not mix the two windows. The two banks
 hold separate window contexts (object, origin, sizes and bias).
 
 7 Work records
@@ -316,7 +318,7 @@ at its last flag.
 A record is transferred on a rising edge of clk at which rec_valid and
 rec_ready are both high. Once rec_valid is high, rec_valid and rec_data hold
 until the transfer. rec_ready may change in any cycle, and with rec_ready
-held high one record can leave in every cycle. rec_valid is low while the
+held high one record can leave in each cycle. rec_valid is low while the
 core is in reset.
 
 8 Registers
@@ -376,7 +378,7 @@ pclk side, completes in its first access cycle with PSLVERR. When the pclk
 side sees the core reset during an access that has already crossed, it
 completes that access with PSLVERR and withdraws its request. A write that
 the core had already performed stays done in full, and a write that it
-had not yet seen is never performed. After its reset the core ignores a
+had not yet seen is not performed. After its reset the core ignores a
 request that was already high, and no access is replayed.
 
 9 Resets
@@ -389,7 +391,7 @@ synchronously. The effect of each reset alone is given below.
 =======  ====================================================================
 Reset    Effect
 =======  ====================================================================
-rst_n    Every window is closed without records, both banks of every tile
+rst_n    All windows are closed without records, both banks of each tile
          are cleared, the queues are emptied, the counters, FLAGS and
          LOD_BIAS are cleared and the round-robin pointer is 0. quad_ready
          and rec_valid are low from the third clk edge after rst_n falls
@@ -398,7 +400,7 @@ rst_n    Every window is closed without records, both banks of every tile
          still answer.
 presetn  The APB slave returns to idle, and an access in flight is
          abandoned. A write that the core had already performed stays
-         done, whole. The core, its stream and its records are not
+         done in full. The core, its stream and its records are not
          affected.
 =======  ====================================================================
 
@@ -420,15 +422,16 @@ Case                                        Outcome
 ==========================================  ===================================
 Sets to one word in one cycle               Merged by OR
 Two quads of one tile                       Taken in stream order, one per
-                                            cycle; the bank content is the OR
+                                            cycle. The bank content is the OR
 Commands among quads in one beat            Stream order, as in section 3.3
 Open with every tile bound                  Dropped and counted, flag set
 Close on a tile whose last window drains    Held in the issue queue with the
                                             later entries of its tile
-Records of different tiles                  Order free; in order within a tile
+Records of different tiles                  Order free between tiles, in
+                                            order within a tile
 Drain read and sets on one tile             Different banks, no interaction
 APB access during a core reset              PSLVERR
 LOD_BIAS write and an open in flight        The open takes the old or the
-                                            new value; order free
+                                            new value, as the order is free
 COUNTER_CLEAR and a counted event           The event is lost or counted once
 ==========================================  ===================================

@@ -30,9 +30,9 @@ No.  Files                   Change                               Reason
 1    tvm_intake.sv           Valid and eligible bits of each      ``build/tvm_top/reports/asap7/tvm_top/``
                              issue-queue position are registers   ``base/6_final_setup.rpt``: worst setup
                              loaded from the next state of the    path u_intake.queue_occupancy[4] to
-                             order, and the register block reads  u_xbar.bus_data[0][68], -198.9 ps;
-                             its own copy of the queue count.     ``5_route_grt_setup.rpt`` in the same
-                             The held flag is kept only inside    folder, the same path at -135.6 ps.
+                             order, and the register block reads  u_xbar.bus_data[0][68], -198.9 ps.
+                             a copy of the queue count.           ``5_route_grt_setup.rpt`` in the same
+                             The held flag is kept only inside    folder gives the same path at -135.6 ps.
                              the eligible bit.                    The sign-off's func SS timing
                                                                   (``build/signoff/tvm_top/timing/func/``
                                                                   ``SS/sta.tsv``) starts 1,399 of the
@@ -328,7 +328,7 @@ or behaviour at the ports changed. The runs are listed below.
 Run                                              Result
 ===============================================  ============================================
 ``signoff run signoff/tvm_top.toml --only``      lock, design, bench (15 of 15) and coverage
-``lock,design,bench,mutants,coverage``           (100% lines and branches) pass; mutants 90%
+``lock,design,bench,mutants,coverage``           (100% lines and branches) pass. Mutants 90%
                                                  (27 of 30) and 85% of control (17 of 20)
 ``signoff run signoff/tvm_tile.toml --only``     lock, design and bench (14 of 14) pass
 ``lock,design,bench``
@@ -349,11 +349,11 @@ Change 4 was verified with the runs below, on the RTL as changed.
 Run                                              Result
 ===============================================  ============================================
 ``signoff run signoff/tvm_top.toml --only``      lock, design, bench (15 of 15) and coverage
-``lock,design,bench,mutants,coverage``           (100% lines and branches) pass; mutants 87%
+``lock,design,bench,mutants,coverage``           (100% lines and branches) pass. Mutants 87%
                                                  (26 of 30) and 90% of control (18 of 20)
 ``checks/check_latency.py`` (check-latency)      farthest 16, nearest 13 edges
 ``checks/check_xstate.py`` (check-xstate)        no unknown control output after reset
-Intake before and after, side by side            2,000,000 cycles, every output equal in
+Intake before and after, side by side            2,000,000 cycles, all outputs equal in
                                                  every cycle
 ===============================================  ============================================
 
@@ -386,7 +386,7 @@ only power are killed instead by the project check ``make check-root-gate``
 The check builds the unchanged testbench on the RTL of design.json at 14
 tiles, with the probe of ``checks/root_gate_probe.sv`` bound into it. The
 probe reads the ENA and GCLK pins of each tile's root gate cell, the ports
-and the testbench's own state. The quiet point is the later of the last
+and the state of the testbench. The quiet point is the later of the last
 record taken at the output and the last clk edge with rst_n low. The rules
 below follow the marker specification, section 6.
 
@@ -398,9 +398,9 @@ below follow the marker specification, section 6.
 The 10 edges are the eight in which the core reset leaves the deepest tile
 (marker specification, section 2.2), one for the registered enable and one
 for the gate cell's latch. A record reaches the output only after its tile
-has sent it, so the same bound covers the end of a drain.
+has sent it, and the same bound therefore covers the end of a drain.
 
-The first two rules are checked at every APB read of the testbench's own
+The first two rules are checked at each of the testbench's own APB reads
 that ends at least 20 edges after the quiet point with no stimulus, no
 background APB traffic and no expected record pending, and once more at
 the end of each run, which in the workload run is the end of its idle
@@ -408,10 +408,11 @@ tail. The bound tiles are those of the last STATUS read that shows no
 queue or drain work, or none after a core reset. Between an accepted beat
 and the next such STATUS read no check is made. The runs are the register
 test, the workload with its idle tail, and the two reset and two
-reset-crossing runs of design.json. A run that checks no idle tile, no
-reset edge or not its own end fails the check, as does a bench failure, a
-missing file, a time-out or an unparsed line. ``CHECK_RTL_OVERRIDE``
-simulates mutated copies in place of the RTL files of the same names.
+reset-crossing runs of design.json. A run fails the check when it checks
+no idle tile or no reset edge, or does not check its end. A bench
+failure, a missing file, a time-out or an unparsed line also fails it.
+``CHECK_RTL_OVERRIDE`` simulates mutated copies in place of the RTL files
+of the same names.
 
 The results of ``make check-root-gate`` on the RTL of commit 4fdcdcd, and
 on hand-made mutants of it, are listed below. Each failure prints a line
@@ -440,7 +441,7 @@ Reset term removed from the gate enable      Fail in all six runs, 137,852 viola
 (copy of tvm_tile.sv)                        "tile 0 enable 0 in edge 9 of core reset"
 ===========================================  ==============================================
 
-The sign-off's own figure stays 26 of 30, because its testbench may not
+The sign-off figure stays 26 of 30, because its testbench may not
 reach inside the design and the sign-off counts no other check. The
 survivors of its draw are listed below, with the reason that no sign-off
 run sees each and the check that kills it, where there is one.
@@ -450,8 +451,9 @@ Survivor                               Reason no sign-off run sees it
 =====================================  ==============================================
 position_older bit 2 stuck at 0        Equivalent. The mutated term is for queue
                                        position 2, where an entry has at most two
-                                       older entries of its own tile, so bit 2 is
-                                       never set (16,800 loads, never above 2).
+                                       older entries of its tile, and bit 2 is
+                                       therefore never set (16,800 loads, none
+                                       above 2).
 Tile root gate test enable inverted    Power only. The gate then never stops the
                                        tile's clock, and scan_en drives nothing else.
                                        Killed by ``make check-root-gate`` (tile 6
@@ -461,10 +463,11 @@ Lane set1_valid reset stuck at 0       Equivalent for a legal reset. The flop cl
                                        on the second gated edge, and the minimum
                                        reset is 48 periods (Interface, section 9).
 Bitmap word 31 bit 1 stuck at 0        Equivalent. Word 31 is never set (Interface,
-                                       section 5); the proof stopped at its limit.
+                                       section 5). The proof stopped at its limit.
 Busy flag drop-count term inverted     Power only. A non-zero drop count always
-(two, control)                         comes with another busy term true, so the
-                                       flag stays high and the clock keeps running.
+(two, control)                         comes with another busy term true, and the
+                                       flag therefore stays high and the clock
+                                       keeps running.
                                        Killed by ``make check-root-gate`` (tile 12's
                                        enable high with the tile idle).
 =====================================  ==============================================
@@ -473,7 +476,7 @@ The top's figure of 26 of 30 equals the limit, and a later draw can
 therefore fail it without a change in the tests. The drop-count term of
 the tile's busy flag (rtl/tvm_tile.sv) never changes the flag. It is left
 in place, because a change to the RTL after the freeze needs a reason from
-a report, a review or a failing test, and a term that never changes the
+a report, a review or a failing test, and a term without effect on the
 flag gives none.
 
 Change 5 was checked at 12 tiles with the runs below, on the RTL of
@@ -490,10 +493,10 @@ Run                                              Result
 
 Because change 5 changes what is seen at the ports, the testbench, the
 model, the test cases and the project's checks move to 12 tiles with it.
-The sign-off's bench, mutants and coverage, gate-level simulation,
-equivalence, crossings and the sustained rate have not yet been run at
-12 tiles. The bench's rate at 12 tiles is given in the run table in
-``runs/`` once measured.
+At 12 tiles, on the RTL of commit d2f5e50 (change 6), the sign-off's
+bench passes its 11 runs at 4.000 quads per cycle, mutants reach 90%
+and coverage 100% of lines and branches. Gate-level simulation,
+equivalence and crossings have not yet been run at 12 tiles.
 
 Change 6 was verified with the runs below, on the RTL as changed at 12
 tiles. The two checks were run as their scripts, with their outputs in
@@ -503,16 +506,16 @@ tiles. The two checks were run as their scripts, with their outputs in
 Run                                              Result
 ===============================================  ============================================
 ``signoff run signoff/tvm_top.toml --only``      lock, design, bench (15 of 15) and coverage
-``lock,design,bench,mutants,coverage``           (100% of 1,008 lines and 318 branches) pass;
-(run h12_slots)                                  mutants 90% (27 of 30) and 100% of control
-                                                 (20 of 20); bench_quads_per_cycle 4.000
+``lock,design,bench,mutants,coverage``           (100% of 1,008 lines and 318 branches) pass.
+(run h12_slots)                                  Mutants 90% (27 of 30) and 100% of control
+                                                 (20 of 20), bench_quads_per_cycle 4.000
 ``checks/check_latency.py`` (check-latency)      farthest 15, nearest 13 edges
 ``checks/check_xstate.py`` (check-xstate)        no unknown control output after reset
 ``checks/check_root_gate.py`` (check-root-gate)  pass, no violation, latest gated edge 7
                                                  edges after the quiet point
 Testbench workload on 40 seeds of the            4.000 in 38 of 40 at 12 tiles (seeds 12 and
-sustained case, 12 and 14 tiles                  17 at 3.998, queue full) and 40 of 40 at 14;
-                                                 refused cycles equal to the intake alone
+sustained case, 12 and 14 tiles                  17 at 3.998, queue full) and 40 of 40 at 14.
+                                                 Refused cycles equal to the intake alone
 ===============================================  ============================================
 
 The three surviving mutants are those listed in section 5 for change 4

@@ -81,10 +81,10 @@ spine, one register at each station and one at each tile's select stage,
 and the tile registers it once more. At 12 tiles the deepest tile enters
 reset 7 clk edges after rst_n falls (2 synchronizer flops, 3 spine
 registers, the select register and the tile's flop). The minimum reset
-below allows 8 edges, the depth at 13 to 16 tiles with a fourth spine
-register, so that it holds for every accepted tile count. A single edge
-in reset clears all registers, because all resets are synchronous and
-all gates are open.
+below allows 8 edges, which is the depth at 13 to 16 tiles with a fourth
+spine register, and it therefore holds for all accepted tile counts. A
+single edge in reset clears all registers, because all resets are
+synchronous and all gates are open.
 
 The minimum reset lengths follow from what each reset must clear, as
 below.
@@ -100,7 +100,7 @@ presetn  The two pclk synchronizer flops and the    4 pclk periods
          request flop, with one period of margin
 =======  =========================================  ==========================
 
-The pclk side must see every core reset, because after its reset the core
+The pclk side must see each core reset, because after its reset the core
 ignores a request that is already high. A core reset that the pclk side
 missed would leave an access waiting for an acknowledge that never comes.
 Sampling a level through two flops needs it to last longer than one pclk
@@ -142,8 +142,8 @@ quad_ready falls. The window lookup is split into a compare stage and a
 resolve stage, each one cycle long, and takes one beat per cycle in stream
 order.
 
-The compare stage works on the beat at the head of the skid buffer. Each
-slot's object identifier is compared with the window table, with the
+The compare stage works on the beat at the head of the skid buffer. The
+object identifier of each slot is compared with the window table, with the
 earlier slots of the same beat, and with the slots of the beat that the
 resolve stage retires in the same cycle. Only the outcome is registered
 for the resolve stage: for each slot, whether its object is open in the
@@ -151,8 +151,8 @@ table and the tile number, and the two match vectors.
 
 The resolve stage applies the slots in stream order. A slot starts from
 its table outcome. When it matched a slot of the previous beat, it takes
-that beat's state after the last matching slot instead, because the
-previous beat's table update lands on the same edge as the compare
+the state of that beat after the last matching slot instead, because the
+table update of the previous beat lands on the same edge as the compare
 results. When it matched an earlier slot of the same beat, it takes the
 state after the last of them. The outcomes therefore match section 3.3 of
 the interface specification. The four next free tiles after the
@@ -180,8 +180,9 @@ The issues of the same cycle must be counted. Under the rate condition of
 section 3.4 of the interface specification an entry mostly waits at most
 four cycles, which leaves up to 12 entries after an issue and 16 after the
 append. Section 3.1.1 gives the streams in which entries wait longer and
-the queue fills. A check against the occupancy before the issue would refuse beats
-where the stream changes between one-window and four-window beats.
+the queue fills. A check against the occupancy before the issue would
+refuse beats where the stream changes between one-window and four-window
+beats.
 
 3.1.1 Issue queue
 ~~~~~~~~~~~~~~~~~
@@ -233,15 +234,14 @@ quad_ready fell at stream cycle 1951. In the cycle before, column 3 held
 issued in that cycle freed their slots only on the edge, too late for
 the beat in the resolve stage.
 
-The sizes were set by simulating the intake alone on the stimulus
-timing of the testbench, over the sustained case of 240 generator seeds
-at 12 and at 14 tiles. Where both were run, this simulation refused the
-same cycles as the bench. Wherever no column was full, the columns
-peaked at 5, 5, 6 and 7 slots, or at 5, 6, 7 and 8 when the queue
-filled. Each column therefore
-has at least one slot above its peak, and none was full in any of these
-runs. Column 0 is given a second spare slot because it peaked at 6 when
-a 17-entry queue was tried.
+The sizes were set by simulating the intake alone on the stimulus timing
+of the testbench, over the sustained case of 240 generator seeds at 12 and
+at 14 tiles. Where both were run, this simulation refused the same cycles
+as the bench. Wherever no column was full, the columns peaked at 5, 5, 6
+and 7 slots, or at 5, 6, 7 and 8 when the queue filled. Each column
+therefore has at least one slot above its peak, and none was full in any
+of these runs. Column 0 is given a second spare slot because it peaked
+at 6 when a 17-entry queue was tried.
 
 The queue itself limits the rate in a few of these runs. In 5 of 240
 seeds at 12 tiles and 1 of 240 at 14, quad_ready falls for one cycle
@@ -279,10 +279,10 @@ handshakes, and the issued count therefore reaches it only through the
 room check. None of the copies changes the behaviour of any cycle.
 
 The first flag and the eligible bit are computed in the cycle before they
-are used. An entry's older count drops by one when the first entry of its
-tile issues. A new entry's count is taken from a per-tile count of queued
-entries, less that tile's issue in the same cycle, plus the earlier
-entries of the same tile in its beat. The held condition uses the
+are used. The older count of an entry drops by one when the first entry
+of its tile issues. The count of a new entry is taken from a per-tile count
+of queued entries, less the issue of that tile in the same cycle, plus the
+earlier entries of the same tile in its beat. The held condition uses the
 drain-busy bits without the issues of the same cycle. This is exact
 because two closes of one tile always have the open of the later window
 between them in the queue.
@@ -411,14 +411,15 @@ and the three stations and the sample hold zeros from the twelfth, well
 within the minimum reset.
 
 Before this chain, the register block summed the tiles of each segment
-into a register at the east end, so the counts of the western tiles
-crossed the spine in one cycle. After the first full pass (run
+into a register at the east end, and the counts of the western tiles
+therefore crossed the spine in one cycle. After the first full pass (run
 tvm_top_final_01) four of those paths failed setup at SS, the worst at
 -105.0 ps from tile 5.
 
 The drain has (NUM_TILES + 3) / 4 segments, three at 12 tiles, each
-with four tiles. A count takes three edges through its own station, the
-sample and the counter, and one more for each station east of its own.
+with four tiles. A count takes three edges through the station of its
+segment, the sample and the counter, and one more for each station
+further east.
 The delays at 12 tiles are given below. Only the counters see them.
 
 =======  ========  ================================================
@@ -451,12 +452,12 @@ Bitmap set                                              15       1
 Total (limit 16)                                                 15
 ======================================================  =======  ======
 
-The tile select is not registered, which gives back one cycle of
-margin. Each segment adds one edge, so the tiles of segment s set on
-edge 13 + s. ``checks/check_latency.py`` at 12 tiles, on the RTL of
-commit 3ae5c08, gives 13 edges for tiles 0 to 3, 14 for tiles 4 to 7
-and 15 for tiles 8 to 11. A fourth segment, at 13 to 16 tiles, would
-reach the limit of 16.
+The tile select is not registered, which gives back one cycle of margin.
+Each segment adds one edge, and the tiles of segment s therefore set on
+edge 13 + s. ``checks/check_latency.py`` at 12 tiles, on the RTL of commit
+3ae5c08, gives 13 edges for tiles 0 to 3, 14 for tiles 4 to 7 and 15 for
+tiles 8 to 11. A fourth segment, at 13 to 16 tiles, would reach the limit
+of 16.
 
 4 Floorplan
 ===========
@@ -539,11 +540,10 @@ Die area        693.576 x 201.42                               139,700 um2
 ==============  =============================================  =================
 
 The spine runs from y = 56.16 to 145.26 um. Its M2, M4 and M6 tracks
-span 89.1 um, 48% more than those of the 14-tile spine. In trial A6
-(run record tvm_top_place_06), the same placement flow on this
-floorplan, at density 0.55 with the same adjustments, overflowed on 1
-edge of M2 with 1,467,939 um of wire. Setup after placement was +23.9 ps with ideal
-clocks.
+span 89.1 um, 48% more than those of the 14-tile spine. In trial A6 (run
+record tvm_top_place_06), the same placement flow on this floorplan, at
+density 0.55 with the same adjustments, overflowed on 1 edge of M2 with
+1,467,939 um of wire. Setup after placement was +23.9 ps with ideal clocks.
 
 5 Clocking
 ==========
@@ -559,12 +559,12 @@ east end. The top has two trees from the clk pin, as below.
   gate whose registers arrive early on the mean of the ungated registers
   gets delay buffers on its clock input.
 
-The tiles' registers are clocked at their tap's arrival plus the tile's
-insertion delay. Whichever tree is early on that balance gets delay
-buffers at its root. The tree builder is given neither the tiles' pins
-nor their insertion delay, because with both it balanced the top's
-registers to the tiles with long delay chains on every branch and clocked
-them at about 1.1 ns.
+Tile registers are clocked at the arrival of their tap plus the insertion
+delay of the tile. Whichever tree is early on that balance gets delay
+buffers at its root. The tree builder is given neither the tiles' pins nor
+their insertion delay, because with both it balanced the top's registers
+to the tiles with long delay chains on each branch and clocked them at
+about 1.1 ns.
 
 The tile flow fixes its insertion delay, from the clk pin to the flops, as
 a target before the top is built, and the top balances its registers to
@@ -591,8 +591,9 @@ Idle means no open window, with both clocks running at the pins. A tile's
 root gate closes when the tile has no bound window, nothing in its
 pipeline, no drain work and no output valid set. It is held open while
 its reset is asserted. The stations and the intake registers are gated by
-their valids. Idle power is then the top's trunk, the gates, the register
-block and leakage, and the limit is 15% of the sustained workload's power.
+their valids. Idle power then comes from the trunk of the top, the gates,
+the register block and leakage, and the limit is 15% of the power of the
+sustained workload.
 
 LVT is the main flavour. SLVT is used only on paths that need it, at most
 28% of cells at each level and overall, and RVT where slack allows.

@@ -61,7 +61,7 @@ Edges are counted on the tile's clk pin.
 
 * A slot whose in_valid is captured on edge e sets its blocks on edge e+8.
   A close captured on edge e swaps the banks on edge e+8. The pipeline
-  never stalls, and no bubble enters it.
+  does not stall, and no bubble enters it.
 * in_wake is captured on edge e-1 for a slot captured on edge e, by a flop
   on the ungated clock, and the root gate is therefore open for edge e.
 * The root gate closes when no window is bound, the pipeline is empty, no
