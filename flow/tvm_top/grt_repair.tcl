@@ -68,11 +68,14 @@ clock_balance::restore_masters $clock_masters
 detailed_placement
 check_placement -verbose
 
-# A full global route here rerouted tile inputs far round again after
-# repair had buffered them (tvm_top_route_02), so only the nets that
-# repair touched are routed again.
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 
+# The incremental route leaves the repaired nets on detours round the
+# guides already placed, and read setup 26 ps worse than a full route
+# of the same netlist (-76.5 against -50.4 ps, tvm_top_route_09). At
+# the routing stage's adjustments a full route ends without overflow,
+# so the guides for the router come from one.
+global_route -congestion_report_file $reports/5_route_congestion_final.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_route_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_route_grt_hold.rpt
