@@ -90,6 +90,10 @@ tvm_top_place_06 A6         placement  23.9      0           n/a        1       
 tvm_top_route_08 (place)    placement  20.7      0           n/a        0         n/a    82107
 tvm_top_route_08 (CTS)      CTS        -39.8     -174        7.9        n/a       n/a    83283
 tvm_top_route_08 (GRT)      GRT        n/a       n/a         n/a        198       n/a    n/a
+tvm_top_route_09 (place)    placement  8.8       0           n/a        3         n/a    82179
+tvm_top_route_09 (CTS)      CTS        -20.9     -1,110      7.7        n/a       n/a    n/a
+tvm_top_route_09 (0.65)     GRT        -551.5    n/a         -195.6     0         n/a    n/a
+tvm_top_route_09 (GRT)      GRT        -50.4     -3,173      -36.0      0         n/a    n/a
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -137,3 +141,7 @@ spine, the floorplan that the top uses from commit 3ae5c08 on.
 tvm_top_route_08.rst is the first flow run of the 12-tile top; its
 global route stopped with 198 overflowed edges, and the stages were
 started again with the west pins spread (commit 90ed7f9).
+tvm_top_route_09.rst is that restart: its global route at the placement's
+adjustments detoured the clock trunks (row 0.65), the routing stages
+now use 0.25 on M2 to M4 (commit 8a6be34), and the GRT row is the full
+global route after repair (commit 8bb6726).
