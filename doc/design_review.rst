@@ -295,3 +295,45 @@ reason, because it must still be run on the 12-tile top.
        No fix is made to the grid until the VSS drop has been analysed.
      - static IR of the sign-off on the routed 12-tile top, with review
        case R2-4 on the same grid, not yet run
+
+4 Review of the dispatch select register
+========================================
+
+The dispatch select register (marker specification, section 3.1.2) adds
+a stage to the quad path and moves the tiles' wake, and it was therefore
+reviewed in the same way. The case below was worked through the changed
+design.
+
+.. list-table:: Review of the dispatch select register
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R4-1
+     - An open for idle tile 2 issues on edge t + 1 as the only entry of
+       its tile, and its slot is captured by the tile on edge t + 3. The
+       wake of segment 0 from the tile's queue flag is captured on edge
+       t + 1 and is low in the cycle before in_valid, where the tile port
+       definition (section 2) needs it captured on edge t + 2.
+       A close issued on edge t + 1 sets drain-busy on that edge but
+       swaps its bank one edge later than before. Tiles 8 to 11 set on
+       edge 16, the limit, and a fourth segment would set on edge 17.
+     - serious
+     - The wake of segment 0 is registered from the issue mask on the
+       issue edge, and each later segment's from the stage before its
+       bus register. The drain-busy bit needs no change, because the
+       report that clears it follows the swap. The specification limits
+       the design to 12 tiles (marker specification, section 3.5).
+     - the 11 bench runs of ``design.json`` pass at 12 tiles and all
+       fail with the wake one cycle late. The assertion ``wake_ahead``
+       of ``tvm_xbar`` checks, on every edge outside the core reset,
+       that a tile's in_valid is high only after in_wake was high in the
+       cycle before, and each of the 11 runs fails on it when segment 0
+       takes its wake from the queue flags (one cycle early) or registers
+       it twice (one cycle late). ``make check-latency`` gives 16
+       edges for tiles 8 to 11 and 14 for tiles 0 to 3 (RTL changes
+       after freeze, section 5)

@@ -192,10 +192,11 @@ generated sustained streams at 12 tiles and in 1 of 240 at 14 (section
 -----------
 
 Without contention, a quad accepted on edge 0 sets its blocks in the bitmap
-on edge 13 + floor(t / 4) for tile t. At 12 tiles that is edge 13 for
-tiles 0 to 3, 14 for tiles 4 to 7 and 15 for tiles 8 to 11. The bank
+on edge 14 + floor(t / 4) for tile t. At 12 tiles that is edge 14 for
+tiles 0 to 3, 15 for tiles 4 to 7 and 16 for tiles 8 to 11. The bank
 swap of a close takes place on the same edge as the sets of a quad that
-would have been accepted with it.
+would have been accepted with it. The limit of 16 edges is reached at 12
+tiles, and NUM_TILES cannot be raised above 12 without exceeding it.
 
 4 Level of detail
 =================

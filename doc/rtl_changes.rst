@@ -20,9 +20,11 @@ the design as changed.
 The reasons for changes 1 to 3 come from the first full pass of the top
 (run tvm_top_final_01), the reason for change 4 from the global route
 of run tvm_top_route_04 with its clock tree built. Change 5 follows from
-the placement trials A2 and A6 of run record tvm_top_place_06, and
-change 6 from the sign-off bench at 12 tiles (run h12_bench). Timing
-figures are read at SS. The changes are listed below.
+the placement trials A2 and A6 of run record tvm_top_place_06,
+change 6 from the sign-off bench at 12 tiles (run h12_bench), and
+change 7 from the global route of the 12-tile top (run
+tvm_top_route_09). Timing figures are read at SS. The changes are
+listed below.
 
 ===  ======================  ===================================  ==========================================
 No.  Files                   Change                               Reason
@@ -68,6 +70,15 @@ No.  Files                   Change                               Reason
                              32 in all (marker specification,     "FIGURE quads_per_cycle 3.998",
                              section 3.1.1).                      "refused beat at cycle 1951 of the
                                                                   stream", with column 3 full.
+7    tvm_intake.sv,          A dispatch select register holds     Run record tvm_top_route_09, section
+     tvm_xbar.sv,            the valid bit, tile and one-hot      Worst path: after global-route repair
+     tvm_top.sv              payload slot select of each          with a full global route, setup is
+                             dispatch slot, and the payload       -50.4 ps from u_intake.lane_eligible
+                             multiplexer reads through it in the  to u_xbar.bus_data[0], with about
+                             next cycle (marker specification,    960 ps of data path. Within the cycle
+                             section 3.1.2). The wake of each     the path can lose the slot select
+                             segment moves one stage later, and   stage only if the payload multiplexer
+                             pending_tiles is removed.            reads a registered one-hot select.
 ===  ======================  ===================================  ==========================================
 
 The queue count and its copy carry the keep attribute as well, because
@@ -183,6 +194,56 @@ the beat count, modulo 4                    resolve stage, from registers
 7, 7, 8 and 10 slots        39,798  6,947   None
 ==========================  ======  ======  ==========================================
 
+Change 7 splits the dispatch path of the run record, whose parts are
+listed below, at the one-hot slot select.
+
+===================================================  ==========  =========
+Part                                                 Delay (ps)  Cycle
+===================================================  ==========  =========
+Clock to output of lane_eligible                     72          Issue
+lane_eligible to lane_select (thermometer scan)      280         Issue
+lane_select fanout                                   89          Issue
+lane_slot (entry to payload slot select)             140         Issue
+Clock to output of dispatch_slot                     about 72    Read
+Broadcast of the slot select to 134 payload bits     146         Read
+32-to-1 AND-OR payload multiplexer                   231         Read
+===================================================  ==========  =========
+
+The issue cycle then holds about 580 ps into dispatch_slot and the read
+cycle about 450 ps into u_xbar.bus_data[0], before setup and the clock
+arrivals. Both figures are sums of the parts of the old path and were not
+timed on a netlist.
+
+The payload multiplexer reads a slot in the cycle after the slot was
+freed. For an entry issued on edge t + 1, slot_used drops the entry's slot
+on that edge, and the slot can be written again on edge t + 2 at the
+earliest. Each column writes its lowest slot that slot_used shows free,
+with enables formed from slot_used and the resolve stage's registers
+alone. The slot was still marked used in the cycle that ends on edge
+t + 1, so it can be neither written nor taken on that edge. On edge
+t + 2 the dispatch register takes the payload that was written before
+the entry issued, whether or not the slot is written on that edge.
+
+The issue still takes the entry out of the order on edge t + 1. The
+order's positions, the room check with its issued count, the older
+counts and first flags, tile_pending and slot_used therefore change on
+the same edges as before the change. drain_busy is still set on the
+issue edge of a close, which now reaches its tile one cycle later. The
+tile's swap, its drain job and the last record, whose report clears the
+bit, all follow the close, so the bit stays set over the whole drain and
+the held condition is unchanged.
+
+The tiles' wake moves with the bus. The wake of each segment is
+registered from the stage before its bus register, which is now the
+dispatch select register for segment 1 and the issue itself for segment
+0. Segment 0 takes the per-tile issue mask issue_tiles, segment 1 the
+valid bits and tiles of the dispatch select register, and segment 2 the
+bus register of segment 0, as before. The per-tile queue flags
+pending_tiles, which segment 0 used while it had no earlier stage, are
+removed. With them in_wake of tiles 0 to 3 was high while the queue held
+an entry of the tile, which ends on the issue edge and is therefore one
+cycle too early for the delayed bus.
+
 3 Latency
 =========
 
@@ -203,6 +264,22 @@ for tiles 0 to 3. DROP_BLOCKS follows a tile's count by 3 to 5 edges.
 Change 6 adds no stage and no cycle. ``checks/check_latency.py`` at 12
 tiles, on the RTL as changed, gives 15 edges for the farthest tiles and
 13 for the nearest.
+
+Change 7 adds one cycle to the quad path of every tile. ``make
+check-latency`` at 12 tiles, on the RTL as changed, gives 16 edges for
+tiles 8 to 11, 15 for tiles 4 to 7 and 14 for tiles 0 to 3. The
+farthest tiles set on the edge of the limit of 16. A fourth segment, at
+13 to 16 tiles, would need 17 edges, and the design is therefore limited
+to 12 tiles while the register is kept. The check tests each tile
+against the limit alone and encodes no expected edge, so it was not
+changed. What changes at the ports is listed below.
+
+=====================================  ============  ============
+Behaviour                              Before        After
+=====================================  ============  ============
+Latency, farthest / nearest tile       15 / 13       16 / 14
+Tile counts within the latency limit   12 to 16      12
+=====================================  ============  ============
 
 4 Size and timing
 =================
@@ -318,6 +395,33 @@ intake alone maps to 39,798 cells and 6,947 flops, from 39,711 and
 6,945 (section 2), which is within the spread of ABC's mapping. The top
 was not synthesized or placed with change 6.
 
+Change 7 adds 4 x (1 + 4 + 32) = 148 flops to the intake and four wake
+flops for segment 0 to the crossbar, and removes the twelve 5-bit OR
+reductions of pending_tiles. The intake alone was synthesized as for
+change 6 (Yosys and ABC with the PDK's LVT SS cells) and timed in
+OpenSTA at SS with ideal clocks, no wires and its outputs constrained at
+the ports. The results are compared below.
+
+==========================================  ============  ============
+Figure                                      Before        After
+==========================================  ============  ============
+Cells                                       39,798        40,211
+Flops                                       6,947         7,095
+Area (um2)                                  6,220.5       6,300.7
+lane_eligible to issue_data (ps)            1,067.9       none
+lane_eligible to dispatch_slot (ps)         none          560.2
+dispatch_slot to issue_data (ps)            none          366.9
+Worst path from lane_eligible (ps)          1,067.9       605.7
+==========================================  ============  ============
+
+The worst path from lane_eligible now ends at slot_used, through the
+slot select and the freed-slot mask, and it has about 390 ps of slack in
+this timing. On the top (run tvm_top_route_10, the flow of run
+tvm_top_route_09 on the RTL of change 7 before its assertion was added),
+setup at SS was +72.1 ps after placement with ideal clocks (+8.8 ps
+before), and -36.0 ps with TNS -143 ps after global-route repair (-50.4
+ps and -3,173 ps before). The dispatch path no longer appears among the
+worst paths.
 5 Verification
 ==============
 
@@ -522,3 +626,48 @@ The three surviving mutants are those listed in section 5 for change 4
 (bit 2 of position_older, a tile's root gate test enable and a lane's
 reset condition). Gate-level simulation, equivalence, crossings and the
 timing of a placed or routed top were not run on change 6.
+
+Change 7 was verified with the runs below, on the RTL as changed at 12
+tiles. The sign-off run's lock check had no locked copy to compare with
+and gave N/A. The limits files are those of the commit.
+
+===============================================  ============================================
+Run                                              Result
+===============================================  ============================================
+``signoff run signoff/tvm_top.toml --only``      design, bench (15 of 15) and coverage (100%
+``lock,design,bench,coverage,mutants``           of 1,022 lines and 322 branches) pass, lock
+(run select)                                     N/A. Mutants 90% (27 of 30) and 100% of
+                                                 control (20 of 20). bench_quads_per_cycle
+                                                 and bench_min_quads_per_cycle 4.000
+``make check-latency``                           farthest 16 edges (tiles 8 to 11), nearest
+                                                 14 (tiles 0 to 3), pass
+``make check-xstate``                            0 unknowns, 2 records, pass
+``make check-root-gate``                         pass, 543 checks in six runs, no violation,
+                                                 latest gated edge 7 edges after the quiet
+                                                 point
+Testbench workload on 240 seeds of the           235 of 240 at 4.000 before and after. The
+sustained case, 12 tiles                         same five seeds (12, 17, 1040, 1045 and
+                                                 1099) refuse one beat at the same stream
+                                                 cycle, and the intake alone refuses the
+                                                 same cycles
+===============================================  ============================================
+
+The seeds are those of section 2 for change 6 (0x5A17, 1 to 39 and 1000
+to 1199). Both versions of the RTL ran the unchanged testbench, and
+every run other than the five took 4.000 quads per cycle and ended one
+cycle later after the change (FIGURE cycles), which is the added stage.
+
+The testbench does not see a wake that comes one cycle early. With
+change 7 and the wake of the commit before it (segment 0 from
+pending_tiles, segment 1 from issue_tiles), all 11 runs of design.json
+pass, because the tile's busy_q keeps its root gate open for one edge
+after wake_q. The tile then takes the slot, but by its gate logic the
+next edge of an idle tile is gated and the slot waits a cycle in the
+input register, which the tile port definition (section 2) does not
+allow. This follows from the RTL and was not simulated. A wake one cycle
+late fails all 11 runs, with opens lost at idle tiles. The exact cycle
+of the wake of change 7 therefore rests on the derivation in section 2.
+
+The three surviving mutants are those of change 6. Gate-level
+simulation, equivalence, crossings and the timing of a placed or routed
+top were not run on change 7.

@@ -252,10 +252,11 @@ positions and these columns, all 480 runs gave 4.000.
 
 An entry is eligible when it is the first of its tile and is not held. A
 close is held while the drain-busy bit of its tile is set. Up to four
-eligible entries issue each cycle, oldest first, into the dispatch
-register. Because only the first entry of a tile is eligible, the entries
-of one tile leave in stream order. An entry written on one edge can issue
-on the next, and an empty queue therefore adds no cycle.
+eligible entries issue each cycle, oldest first, into the dispatch select
+register (section 3.1.2). Because only the first entry of a tile is
+eligible, the entries of one tile leave in stream order. An entry written
+on one edge can issue on the next, and an empty queue therefore adds no
+cycle.
 
 The valid and eligible bits are registers, loaded on each edge from the
 next state of the order. The positions loaded on an edge are those below
@@ -300,6 +301,49 @@ The outcome of each slot is registered in the resolve stage and counted
 one cycle later. Because the event registers feed the register block at
 the east end of the spine, only a small adder is placed in front of them.
 
+3.1.2 Dispatch select register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue and the payload read take one cycle each. On the issue edge an
+entry leaves the order, its payload slot is freed, and the dispatch
+select register is loaded for each of the four dispatch slots with the
+fields below.
+
+==============  =====  ================================================
+Register        Bits   Content
+==============  =====  ================================================
+dispatch_valid  1      The dispatch slot carries an entry, reset to 0
+dispatch_tile   4      Target tile
+dispatch_slot   32     One-hot select of the entry's payload slot
+==============  =====  ================================================
+
+dispatch_tile and dispatch_slot are loaded only for a valid dispatch
+slot. In the next cycle the 32:1 AND-OR multiplexer reads the kind and
+payload through dispatch_slot, and the crossbar's dispatch register
+takes them with the valid bit and the tile.
+
+The payload is therefore read in the cycle after its slot was freed. A
+slot freed on edge t + 1 is written again on edge t + 2 at the earliest,
+because the write select of each column is the lowest slot that is free
+in slot_used, which is a register. The slot can therefore be chosen only
+in the cycle that ends on edge t + 2, and the dispatch register takes the
+old payload on that edge. Freeing the slot one edge later would hold it
+from the beat in the resolve stage for a further cycle (section 3.1.1).
+
+The order, the room check, the older counts and first flags, the
+per-tile counts and the drain-busy bits all count an entry as issued on
+its issue edge, when it leaves the order. Only the payload and the bus
+follow a cycle later. The drain-busy bit of a close is therefore set a
+cycle before the close leaves the dispatch select register, and it is
+cleared only by the report of the drain's last record, which follows
+the swap in the tile.
+
+The register was added because the one-cycle path from lane_eligible
+through the issue scan, the slot select and the payload multiplexer into
+u_xbar.bus_data[0] missed setup at SS by 50.4 ps after global-route
+repair (run tvm_top_route_09). The register divides that path after the
+slot select, and it adds one cycle to the latency (section 3.5).
+
 3.2 Crossbar
 ------------
 
@@ -314,17 +358,15 @@ input register captures them. The path into the tile is therefore the
 bus register's clock-to-output, the select and up to about 120 um of
 wire to the tile's south-edge pins.
 
-Because in_wake must be high one cycle ahead of in_valid, it comes from
-one stage earlier than the segment's bus register. For segment 2 a wake
-register beside the tiles is loaded from the slot tiles of the bus
-register two segments back (segment 0), as it would be for a segment 3
-at more than 12 tiles. For segment 1 it is loaded from a per-tile issue
-mask that the intake forms beside the issue, because the encoded tile
-numbers of the dispatch slots are ready later. Because segment 0 has no
-earlier stage, its tiles take a per-tile flag of the intake that is high
-while the issue queue holds an entry of the tile. That flag is high in
-each cycle in which the tile can issue, and longer while a close is
-held.
+Because in_wake must be high one cycle ahead of in_valid, each tile's
+in_wake comes from a wake register that is loaded from the stage before
+the bus register of its segment. For segment 2 the wake register is
+loaded from the slot tiles of the bus register of segment 0, and for
+segment 1 from the valid bits and tiles of the dispatch select register
+(section 3.1.2). For segment 0 it is loaded from a per-tile issue mask
+that the intake forms beside the issue, on the edge that loads the
+dispatch select register. in_wake is therefore high in the cycle before
+each cycle in which in_valid is high, and in no other cycle.
 
 3.3 Tile
 --------
@@ -444,20 +486,23 @@ Acceptance into the skid buffer                         0        0
 Compare stage                                           1        1
 Resolve stage into the append register                  2        1
 Append into the issue queue                             3        1
-Issue into the dispatch register                        4        1
-Stations to the farthest bus register                   5 to 6   2
-Tile select into the tile input register                7        1
-Tile pipeline to the lane register                      8 to 14  7
-Bitmap set                                              15       1
-Total (limit 16)                                                 15
+Issue into the dispatch select register                 4        1
+Payload select into the dispatch register               5        1
+Stations to the farthest bus register                   6 to 7   2
+Tile select into the tile input register                8        1
+Tile pipeline to the lane register                      9 to 15  7
+Bitmap set                                              16       1
+Total (limit 16)                                                 16
 ======================================================  =======  ======
 
-The tile select is not registered, which gives back one cycle of margin.
-Each segment adds one edge, and the tiles of segment s therefore set on
-edge 13 + s. ``checks/check_latency.py`` at 12 tiles, on the RTL of commit
-3ae5c08, gives 13 edges for tiles 0 to 3, 14 for tiles 4 to 7 and 15 for
-tiles 8 to 11. A fourth segment, at 13 to 16 tiles, would reach the limit
-of 16.
+The tile select is not registered, which saves one cycle. Each segment
+adds one edge, and the tiles of segment s therefore set on edge 14 + s.
+``checks/check_latency.py`` at 12 tiles, on the RTL of change 7 (RTL
+changes after freeze, section 2), gives 14 edges for tiles 0 to 3, 15
+for tiles 4 to 7 and 16 for tiles 8 to 11. The farthest tiles thus set
+on the edge of the limit. A fourth segment, which 13 to 16 tiles need,
+would set on edge 17 and exceed the limit. With the dispatch select
+register the design therefore supports at most 12 tiles.
 
 4 Floorplan
 ===========
@@ -669,7 +714,9 @@ about 60 um, the spine that overflowed in trial A2. Twelve leave
 89.1 um, which routed globally with one overflow in trial A6 (run record
 tvm_top_place_06). NUM_TILES is therefore 12. The top at 12 tiles
 synthesizes to 52,365 cells (same run record), which with the tile's
-23,365 gives 12 x 23,365 + 52,365 = 332,745 cells in all.
+23,365 gives 12 x 23,365 + 52,365 = 332,745 cells in all. Since the
+dispatch select register was added (section 3.1.2), the latency of
+section 3.5 also rules out 13 to 16 tiles.
 
 NUM_TILES was first the even count that brought NUM_TILES times the tile
 plus the top nearest 400,000 cells. On the top with 16 tiles, 16 gave

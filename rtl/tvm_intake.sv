@@ -24,7 +24,6 @@ module tvm_intake #(
   output logic [3:0][1:0]       issue_kind,
   output logic [3:0][131:0]     issue_data,
   output logic [NUM_TILES-1:0]  issue_tiles,
-  output logic [NUM_TILES-1:0]  pending_tiles,
 
   // Events and status
   output logic [2:0]            event_quad,
@@ -476,7 +475,11 @@ module tvm_intake #(
   logic [3:0]                      lane_total;
   logic [3:0][QUEUE_DEPTH-1:0]     lane_select;
   logic [3:0][NUM_SLOTS-1:0]       lane_slot;
+  logic [3:0][3:0]                 lane_tile;
   logic [NUM_SLOTS-1:0]            slot_freed;
+  logic [3:0]                      dispatch_valid;
+  logic [3:0][3:0]                 dispatch_tile;
+  logic [3:0][NUM_SLOTS-1:0]       dispatch_slot;
 
   // Oldest four eligible entries
   // The eligible bits have equal copies: order_eligible for the queue's
@@ -523,20 +526,12 @@ module tvm_intake #(
     slot_freed  = '0;
     issue_tiles = '0;
     for (int n = 0; n < 4; n++) begin
-      issue_valid[n] = lane_total[n];
-      issue_tile[n]  = '0;
-      lane_slot[n]   = '0;
+      lane_tile[n] = '0;
+      lane_slot[n] = '0;
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        issue_tile[n] = issue_tile[n] | ({4{lane_select[n][p]}} & order_tile[p]);
+        lane_tile[n] = lane_tile[n] | ({4{lane_select[n][p]}} & order_tile[p]);
         for (int s = 0; s < NUM_SLOTS; s++)
           lane_slot[n][s] = lane_slot[n][s] | (lane_select[n][p] & (order_slot[p] == s[4:0]));
-      end
-
-      issue_kind[n] = '0;
-      issue_data[n] = '0;
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        issue_kind[n] = issue_kind[n] | ({2{lane_slot[n][s]}} & slot_kind[s]);
-        issue_data[n] = issue_data[n] | ({132{lane_slot[n][s]}} & slot_data[s]);
       end
       slot_freed = slot_freed | lane_slot[n];
     end
@@ -545,6 +540,41 @@ module tvm_intake #(
       for (int t = 0; t < NUM_TILES; t++)
         if (issue[p] && (order_tile[p] == t[3:0]))
           issue_tiles[t] = 1'b1;
+  end
+
+  // Dispatch select register
+  // A payload slot is freed on the issue edge but read in the cycle
+  // after it. Its next write lands one edge later at the earliest,
+  // because the write select comes from the slot_used register, so the
+  // dispatch register still takes the payload of the issued entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dispatch_valid <= '0;
+    else
+      dispatch_valid <= lane_total;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (lane_total[n]) begin
+        dispatch_tile[n] <= lane_tile[n];
+        dispatch_slot[n] <= lane_slot[n];
+      end
+    end
+  end
+
+  // Payload select
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      issue_valid[n] = dispatch_valid[n];
+      issue_tile[n]  = dispatch_tile[n];
+      issue_kind[n]  = '0;
+      issue_data[n]  = '0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        issue_kind[n] = issue_kind[n] | ({2{dispatch_slot[n][s]}} & slot_kind[s]);
+        issue_data[n] = issue_data[n] | ({132{dispatch_slot[n][s]}} & slot_data[s]);
+      end
+    end
   end
 
   // ============================================================
@@ -894,10 +924,6 @@ module tvm_intake #(
       event_reserved  <= count_ones(outcome_reserved);
       event_no_tile   <= count_ones(outcome_no_tile);
     end
-  end
-
-  for (genvar t = 0; t < NUM_TILES; t++) begin : g_pending
-    assign pending_tiles[t] = |tile_pending[t];
   end
 
   assign bound_tiles     = table_valid;

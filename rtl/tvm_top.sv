@@ -81,7 +81,6 @@ module tvm_top #(
   logic [3:0][1:0]                  issue_kind;
   logic [3:0][131:0]                issue_data;
   logic [NUM_TILES-1:0]             issue_tiles;
-  logic [NUM_TILES-1:0]             pending_tiles;
 
   // Crossbar to tiles
   logic [NUM_SEGMENTS-1:0]          stage_rst_n;
@@ -137,7 +136,6 @@ module tvm_top #(
     .issue_kind      (issue_kind),
     .issue_data      (issue_data),
     .issue_tiles     (issue_tiles),
-    .pending_tiles   (pending_tiles),
     .event_quad      (event_quad),
     .event_not_open  (event_not_open),
     .event_dup_open  (event_dup_open),
@@ -158,7 +156,6 @@ module tvm_top #(
     .issue_kind    (issue_kind),
     .issue_data    (issue_data),
     .issue_tiles   (issue_tiles),
-    .pending_tiles (pending_tiles),
     .stage_rst_n   (stage_rst_n),
     .tile_rst_n    (tile_rst_n),
     .in_wake       (in_wake),

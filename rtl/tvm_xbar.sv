@@ -15,7 +15,6 @@ module tvm_xbar #(
   input  logic [3:0][1:0]               issue_kind,
   input  logic [3:0][131:0]             issue_data,
   input  logic [NUM_TILES-1:0]          issue_tiles,
-  input  logic [NUM_TILES-1:0]          pending_tiles,
 
   // Reset along the spine
   output logic [NUM_SEGMENTS-1:0]       stage_rst_n,
@@ -114,22 +113,23 @@ module tvm_xbar #(
       end
 
       // Wake
-      // in_wake must lead in_valid by one cycle, so it comes from the
-      // stage before this segment's bus register. The first segment has
-      // no such stage and takes the intake's per-tile queue flags, which
-      // are high in every cycle that the tile can issue.
-      if (s == 0) begin : g_queued
-        assign in_wake[t] = pending_tiles[t];
+      // in_wake must lead in_valid by one cycle, so it is registered
+      // from the stage before this segment's bus register. The first
+      // segment's wake takes the intake's per-tile issue mask, on the
+      // edge that loads the dispatch select register.
+      if (s == 0) begin : g_issued
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            in_wake[t] <= 1'b0;
+          else
+            in_wake[t] <= issue_tiles[t];
+        end
       end else begin : g_wake
         logic [3:0] wake_match;
 
         always_comb begin
-          for (int n = 0; n < 4; n++) begin
-            if (s == 1)
-              wake_match[n] = (n == 0) & issue_tiles[t];
-            else
-              wake_match[n] = feed_valid[s-1][n] & (feed_tile[s-1][n] == 4'(t));
-          end
+          for (int n = 0; n < 4; n++)
+            wake_match[n] = feed_valid[s-1][n] & (feed_tile[s-1][n] == 4'(t));
         end
 
         always_ff @(posedge clk) begin
@@ -139,6 +139,10 @@ module tvm_xbar #(
             in_wake[t] <= |wake_match;
         end
       end
+
+      // Wake ahead of valid
+      wake_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+        in_valid[t] -> $past(in_wake[t]));
     end
 
   end

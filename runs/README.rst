@@ -94,6 +94,9 @@ tvm_top_route_09 (place)    placement  8.8       0           n/a        3       
 tvm_top_route_09 (CTS)      CTS        -20.9     -1,110      7.7        n/a       n/a    n/a
 tvm_top_route_09 (0.65)     GRT        -551.5    n/a         -195.6     0         n/a    n/a
 tvm_top_route_09 (GRT)      GRT        -50.4     -3,173      -36.0      0         n/a    n/a
+tvm_top_route_10 (place)    placement  72.1      0           n/a        0         n/a    81931
+tvm_top_route_10 (CTS)      CTS        -25.1     -211        10.0       n/a       n/a    n/a
+tvm_top_route_10 (GRT)      GRT        -36.0     -143        -33.1      0         n/a    83123
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -145,3 +148,5 @@ tvm_top_route_09.rst is that restart: its global route at the placement's
 adjustments detoured the clock trunks (row 0.65), the routing stages
 now use 0.25 on M2 to M4 (commit 8a6be34), and the GRT row is the full
 global route after repair (commit 8bb6726).
+tvm_top_route_10.rst is the same flow on the RTL with the dispatch
+select register (change 7 of doc/rtl_changes.rst).
