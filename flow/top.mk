@@ -316,3 +316,18 @@ top-marker-map:
 	  $$(awk '$$1 == "router_markers" && $$2 == 0 { print "--allow-empty" }' $(TOP_REPORTS)/5_route_summary.txt 2>/dev/null) \
 	  > $(TOP_MARKER_OUT).txt
 	cat $(TOP_MARKER_OUT).txt
+
+# ==============================================================
+# Layout picture for the run records
+# ==============================================================
+# The final stage's picture, scaled to 1600 pixels wide with
+# ImageMagick, as runs/NAME.png.
+
+TOP_PICTURE_RUN ?=
+
+.PHONY: top-picture
+
+top-picture:
+	@test -n '$(TOP_PICTURE_RUN)' || { echo "top-picture: name the run, e.g. TOP_PICTURE_RUN=tvm_top_route_09"; exit 1; }
+	@test -s $(TOP_REPORTS)/6_final.png || { echo "top-picture: no $(TOP_REPORTS)/6_final.png"; exit 1; }
+	convert $(TOP_REPORTS)/6_final.png -resize 1600x $(TOP_ROOT)/runs/$(TOP_PICTURE_RUN).png

@@ -94,6 +94,9 @@ tvm_top_route_09 (place)    placement  8.8       0           n/a        3       
 tvm_top_route_09 (CTS)      CTS        -20.9     -1,110      7.7        n/a       n/a    n/a
 tvm_top_route_09 (0.65)     GRT        -551.5    n/a         -195.6     0         n/a    n/a
 tvm_top_route_09 (GRT)      GRT        -50.4     -3,173      -36.0      0         n/a    n/a
+tvm_top_route_09 (route)    8 iter.    -86.7     -7,881      -38.0      n/a       0      n/a
+tvm_top_route_09 (trim)     ECO        -106.9    -22,036     -59.8      n/a       0      n/a
+tvm_top_route_09 (repair)   GDS        -65.0     -5,215      -15.2      n/a       0      n/a
 tvm_top_route_10 (place)    placement  72.1      0           n/a        0         n/a    81931
 tvm_top_route_10 (CTS)      CTS        -25.1     -211        10.0       n/a       n/a    n/a
 tvm_top_route_10 (GRT)      GRT        -36.0     -143        -33.1      0         n/a    83123

@@ -124,9 +124,52 @@ of the 12-tile top can be measured. The floor in ``config.mk`` stays
 -30 ps, and a build from the committed files stops before detailed
 routing at this setup figure.
 
+The router (ten threads) ended with no marker after 43 minutes. The
+markers after each iteration are listed below.
+
+=========  =======
+Iteration  Markers
+=========  =======
+0          41,358
+1          10,982
+2          9,185
+3          380
+4          7
+5, 6       2
+7          0
+=========  =======
+
+ECO and final stage
+===================
+
+``make top-eco top-eco2 top-final TOP_THREADS=10`` then ran both ECO
+passes and the final stage. Each route session met DRT-1231 once on one
+pin and ended without a marker in a second session. The figures of each
+pass, at SS unless noted, are given below.
+
+==========================  ===========  ===========  ===========
+Figure                      Routed       Trim pass    Repair pass
+==========================  ===========  ===========  ===========
+Setup WNS (ps)              -86.7        -106.9       -65.0
+Setup TNS (ps)              -7,881       -22,036      -5,215
+Hold WNS SS / FF (ps)       -38.0 /      -59.8 /      -8.7 /
+                            -16.1        -27.0        -15.2
+Slew violations             38           39           41
+Router markers              0            0            0
+==========================  ===========  ===========  ===========
+
+On extracted parasitics the top registers' clock spread over 95.9 ps
+before the trim, which brought it to 19.6 ps and the top and tile
+registers to 819.0 and 818.8 ps. Setup lost 20 ps with it. Repair on
+the trimmed route reached -32.0 ps and a hold margin of +10 ps in its
+own estimate, and the route of its 3,877 changed nets gave the figures
+of the last column.
+
+.. image:: tvm_top_route_09.png
+   :width: 100%
+
 Not checked here
 ================
 
-Hold is left to the ECO after routing. The top registers' spread of
-32.7 ps at global route is above their 30 ps share; the ECO's trim
-balances the branches again on extracted parasitics.
+The sign-off of the final database is recorded in
+``runs/signoff.csv`` and summarized in the README.
