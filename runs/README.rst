@@ -100,6 +100,7 @@ tvm_top_route_09 (repair)   GDS        -65.0     -5,215      -15.2      n/a     
 tvm_top_route_10 (place)    placement  72.1      0           n/a        0         n/a    81931
 tvm_top_route_10 (CTS)      CTS        -25.1     -211        10.0       n/a       n/a    n/a
 tvm_top_route_10 (GRT)      GRT        -36.0     -143        -33.1      0         n/a    83123
+tvm_top_route_10 (route)    9 iter.    -50.0     -423        -24.8      n/a       0      n/a
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an

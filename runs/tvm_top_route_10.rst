@@ -57,10 +57,28 @@ so the enable path of 834 ps has about 170 ps less than a
 register-to-register path. The enable comes from the resolve stage's
 free-tile logic through 18 cells.
 
+Detailed route
+==============
+
+The detailed route of the same database was run to measure the routed
+timing, with ``ROUTE_SLACK_FLOOR_PS=-40`` on the command line in place
+of the stage's floor of -30 ps, on five threads. It ended without a
+marker after 9 iterations (0 to 8). The first ECO pass was then started on it
+and stopped after its extraction, whose figures are compared below
+with the same point of tvm_top_route_09.
+
+=====================================  ================  ================
+Figure, routed and extracted           route_09          route_10
+=====================================  ================  ================
+Setup WNS / TNS (ps)                   -86.7 / -7,881    -50.0 / -423
+Setup endpoints                        458               52
+Hold WNS SS / FF (ps)                  -38.0 / -16.1     -15.5 / -24.8
+Router markers                         0                 0
+=====================================  ================  ================
+
 Not checked here
 ================
 
-The route stage stopped at its floor of -30 ps. A detailed route of the
-same database with ``ROUTE_SLACK_FLOOR_PS=-40`` on the command line was
-started to measure the routed timing; its result is not part of this
-record.
+The ECO passes, the final stage and the sign-off did not run on this
+database. The build of the committed RTL, whose crossbar holds the wake
+assertion, starts again from synthesis.
