@@ -191,14 +191,15 @@ FF      0.77 V        0 C
 
 The power of the sustained workload (four quads per cycle) and of idle
 (no open window, both clocks running) is given below, at TT, for the
-14-tile top.
+12-tile top of run tvm_top_route_09 (RTL before change 7).
 
 =======================================  =========  ===================================
 Figure                                   Power      Source
 =======================================  =========  ===================================
-Sustained, tiles from their own run      71.91 mW   tvm_top_eco_01, sign-off
-Sustained, flat                          102.44 mW  tvm_top_eco_01, check-idle-power
-Idle, flat                               19.66 mW   tvm_top_eco_01, check-idle-power
+Sustained, tiles from their own run      58.4 mW    tvm_top_route_09, sign-off IR
+Sustained, flat                          88.02 mW   tvm_top_route_09, check-idle-power
+Idle, flat                               11.05 mW   tvm_top_route_09, check-idle-power
+Idle ratio                               12.55%     limit 15%
 =======================================  =========  ===================================
 
 5.2 Bump plan and IR drop
@@ -238,16 +239,16 @@ as below, because their drops add.
 Share                               Limit      Measured, VDD / VSS   Run
 ==================================  =========  ====================  ============================
 Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03
-Top, bumps to the tile straps       2.5%       1.55% / 1.81%         tvm_top_eco_01, 14 tiles
+Top, bumps to the tile straps       2.5%       1.47% / 1.92%         tvm_top_route_09, 12 tiles
 Chip, above the M9 feed points      none       not analysed          n/a
 ==================================  =========  ====================  ============================
 
-The 14-tile top's worst drop under the sustained workload is 10.8 mV on
-VDD and 12.7 mV on VSS, with 48 bumps on each rail (sign-off run of
-tvm_top_eco_01). The 12-tile top's grid has not been analysed. Review
-case R2-4 has been estimated on the 14-tile grid and not run on a routed
-top (section 8), and review case R3-7 (design review record, section 3)
-covers the bump plan of the 12-tile die.
+The 12-tile top's worst drop under the sustained workload is 10.3 mV on
+VDD and 13.4 mV on VSS, with 56 and 39 bumps (sign-off run of
+tvm_top_route_09), against 10.8 and 12.7 mV on the 14-tile top with 48
+bumps on each rail (tvm_top_eco_01). Review case R2-4 has been run on the
+routed 14-tile top only (section 8), and review case R3-7 (design review
+record, section 3) covers the bump plan of the 12-tile die.
 
 6 Scan
 ======
@@ -384,35 +385,32 @@ check-flat-timing`` (section 8).
 
 The top is not signed off. The items below stay open, each with its
 figure and the run that measured it. The figures are those of the
-sign-off run on the routed 14-tile top of tvm_top_eco_01 (flow of commit
-0f1e4cf) and of the project's checks on the same database. Hold, port
-skew, static IR drop under the sustained workload (1.55% VDD, 1.81%
-VSS), LVS and core skew (43.6 ps at SS, 45.1 ps at FF) pass there. The
-open items are kept in ``signoff/pending`` while they are judged, and
-every item is judged again on the routed 12-tile top.
+sign-off run on the routed 12-tile top of tvm_top_route_09 (flow of
+commit 8bb6726, RTL before change 7) and of the project's checks on the
+same database, unless the row names the 14-tile top of tvm_top_eco_01.
+DRC, LVS, clocks (clock-pin slew and port skew), power and the grid
+pass on the 12-tile top, static IR drop under the sustained workload
+reads 1.47% on VDD and 1.92% on VSS (the IR check's verdict was not yet
+written), and its idle-power ratio is 12.55% (limit 15%). The open
+items are kept in ``signoff/pending`` while they are judged.
 
 =============================  ==================================  ===========  =====================
 Item                           Figure                              Limit        Run
 =============================  ==================================  ===========  =====================
-Signal layers                  1,727 nets on M8                    M2 to M7     tvm_top_eco_01
-DRC                            176 M7.W.2, 947 M8.S.4 / M8.S.5     0            tvm_top_eco_01
-Setup, func SS                 -45.7 ps on 129 endpoints           0 ps         tvm_top_eco_01
+Setup, func SS                 -65.0 ps on 386 endpoints           0 ps         tvm_top_route_09
+Hold, SS / FF                  -4.7 / -14.2 ps, 2 scan endpoints   0 ps         tvm_top_route_09
+Data pin slew, SS              372.9 ps, 39 pins over              320 ps       tvm_top_route_09
+Buffer at each port            scan_in[183] has none               every port   tvm_top_route_09
 Flat timing, func SS / FF      setup -65.2 ps, hold -8.2 ps        0 ps         tvm_top_eco_01
-Data pin slew, SS              376.7 ps, 83 pins over              320 ps       tvm_top_eco_01
-Clock pin slew, TT             61.7 ps, 2 of 11,438 pins           60 ps        tvm_top_eco_01
-IR drop, review case R2-4      2.01% / 1.85% estimated             2.5%         design review R2-4
-Die area goal                  139,712.03 um2                      139,712 um2  tvm_top_eco_01
-Idle power ratio               19.19% (clock 16.86 of 19.66 mW)    15%          tvm_top_eco_01
+IR drop, review case R2-4      1.91% / 2.03% (14 tiles)            2.5%         tvm_top_eco_01
 =============================  ==================================  ===========  =====================
 
-The setup misses are all on bits of the crossbar's bus 0 data. The
-slew misses are the far loads of select nets of 20 to 28 loads in the
-intake's stretch. The 14-tile top gave signals M8 when global routing
-on M2 to M7 overflowed in the intake's stretch (tvm_top_route_05), and
-its die, the outline at RTL freeze (809.784 x 172.530 um), exceeds the
-goal, which gives that outline rounded down. The 12-tile floorplan
-routes signals on M2 to M7 alone, with one overflow at global routing
-in trial A6, and its die is 139,700 um2 (marker specification, section
-4.2). Both items stay listed until a sign-off run on the routed 12-tile
-top closes them. The views of section 7 will be written again from the
-database that closes these items.
+The setup misses of tvm_top_route_09 lie on the dispatch path into the
+crossbar's bus 0 register, which RTL change 7 splits with a dispatch
+select register. With it the routed top reads -50.0 ps on 52 endpoints
+before its ECO (run tvm_top_route_10), the worst now clock-gate enables
+in the intake. The change adds one cycle to the quad path (interface
+specification, section 3.5). The slew misses are the far loads of
+select nets in the intake's stretch. The views of section 7 are those of
+the 14-tile top and will be written again from the database that closes
+these items.

@@ -171,5 +171,9 @@ of the last column.
 Not checked here
 ================
 
-The sign-off of the final database is recorded in
-``runs/signoff.csv`` and summarized in the README.
+The sign-off of the final database ran from a checkout of commit
+50fd299 (``signoff run signoff/tvm_top.toml --record``). Its finished
+checks are summarized in the README. Its routing and IR checks had not
+ended when this record was written, so it is not yet in
+``runs/signoff.csv``. The idle-power check on the same database gave
+12.55% (11.05 mW idle, 88.02 mW sustained, limit 15%).

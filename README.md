@@ -15,31 +15,51 @@ the spine of a top level (`tvm_top`), two rows of six tiles on a die of
 spine's routing capacity inside the die-area goal (`doc/spec.rst`
 section 4.2, `runs/tvm_top_place_06.rst`).
 
-![tvm_top of 14 tiles after the ECO's repair pass](runs/tvm_top_eco_01.png)
+![tvm_top of 12 tiles after the ECO's repair pass](runs/tvm_top_route_09.png)
 
-The picture is the last routed top, the 14-tile top of run tvm_top_eco_01
-(809.784 x 172.530 um). The 12-tile top has not been routed yet. The
-routed tile, the placed tops, the congestion and marker maps and the IR
-map are in `runs/`.
+The picture is the routed 12-tile top of run tvm_top_route_09 after its
+ECO passes. The routed tile, the placed tops, the congestion and marker
+maps and the IR map are in `runs/`.
 
 ## Status
 
 The design is not signed off. The tile is: `make signoff-tile` gives
 SIGNOFF PASS for `tvm_tile` on the build of commit f5db626 (run
-tvm_tile_route_03). The top's last sign-off run is that of the 14-tile
-top of tvm_top_eco_01 (flow of commit 0f1e4cf; `runs/tvm_top_eco_01.rst`),
-and it gives SIGNOFF FAIL. The top is now being rebuilt with 12 tiles.
+tvm_tile_route_03). The top's last sign-off run is that of the 12-tile
+top of tvm_top_route_09 (flow of commit 8bb6726, RTL of commit d2f5e50;
+`runs/tvm_top_route_09.rst`), and it gives SIGNOFF FAIL.
 
-That run passed hold in both modes, port skew, static IR drop (1.55% on
-VDD and 1.81% on VSS against 2.5%), LVS without shorts, mutants and power,
-and the project's core-skew check gave 43.6 ps at SS against 100 ps. It
-missed setup at SS (-45.7 ps), data-pin slew (83 pins over 320 ps),
-clock-pin slew at TT (61.7 ps on 2 pclk pins), routing (1,727 signal nets
-on M8, where the specification routes signals on M2 to M7), DRC (176 M7
-width and 947 M8 spacing markers) and the die-area goal (139,712.03 um2
-against 139,712). Idle power was 19.19% against 15%.
+That top was routed to measure the classes after global routing: its
+detailed route was started past the route stage's floor of -30 ps
+(setup -50.4 ps at global route) by a command-line setting, and a build
+from the committed files stops there. It routed without a marker in 43
+minutes, both ECO passes and the final stage ran, and the sign-off
+passed DRC, LVS, clocks (clock-pin slew and port skew), power, the grid,
+equivalence, gate-level simulation, crossings, the bench, mutants and
+coverage. Its IR analysis read 1.47% on VDD and 1.92% on VSS against
+2.5%, but the IR check's verdict was not yet written. It
+missed setup at SS (-65.0 ps on 386 endpoints), hold on two scan_in to
+SI endpoints (-4.7 ps at SS, -14.2 ps at FF), data-pin slew (39 pins
+over 320 ps, worst 372.9 ps) and a buffer at one chain head
+(scan_in[183]). Its DRC and clock-slew rows in `signoff/pending` are
+removed, since nothing fails under them any more.
 
-The changes since that run each answer one of those misses:
+The worst setup class of that run, the dispatch path from
+u_intake.lane_eligible to u_xbar.bus_data[0] (about 960 ps of logic),
+is answered in the RTL by change 7 (commit 0ddfdf5), a dispatch select
+register after the one-hot slot select. It adds one cycle to the quad
+path, which then takes 16 cycles at the farthest tiles, the limit, so
+the design supports 12 tiles only. With it (run tvm_top_route_10, same
+flow) setup is +72.1 ps after placement, -36.0 ps with TNS -143 ps after
+global-route repair, and -50.0 ps with TNS -423 ps on 52 endpoints once
+routed and extracted, against -86.7 ps and -7,881 ps on 458 endpoints
+before. The worst paths left are clock-gate enables in the intake,
+whose gates see the clock about 170 ps before their registers. The top
+has not yet been built from the committed RTL through the ECO and
+sign-off.
+
+The changes since the 14-tile sign-off run (tvm_top_eco_01) each answer
+one of its misses or of the 12-tile runs':
 
 - Twelve tiles on an 89.1 um spine (commit 3ae5c08). With 14 tiles the
   60 um spine cannot carry the top's horizontal wiring on M2, M4 and M6:
@@ -53,20 +73,25 @@ The changes since that run each answer one of those misses:
   `doc/design_review.rst`.
 - Payload columns of 7, 7, 8 and 10 slots (commit d2f5e50). At 12 tiles
   the bench's sustained run refused one beat with column 3 full (3.998
-  quads per cycle). With the new sizes it runs at 4.000, and the function
-  sign-off (lock, design, bench, mutants 27 of 30, coverage 100%) passes.
+  quads per cycle). With the new sizes it runs at 4.000.
 - Delay chains of BUFx3 in place of BUFx12f (commit 8ca7264). They drew
-  11.1 of the 19.7 mW of idle power; BUFx3 costs about a third as much per
-  ps of delay.
+  11.1 of the 19.7 mW of idle power on the 14-tile top.
 - Four cut columns in the M6 to M9 stacks over the tiles (commit 8ca7264),
   which keep their M7 landings to 0.63 um against the 0.64 um maximum
   width (M7.W.2).
 - Repair at global route keeps a 20% slew margin (commit 3ae5c08), and
-  the clock tree gets no non-default rule (commit 9a8c3e1), which global
-  routing otherwise gave up one net at a time.
-- Each ECO pass routes in sessions of its own (commit 8c039b3): the
-  repair pass of tvm_top_eco_01 counted 1,326 markers after a second
-  router call in its failed session, where a new session found none.
+  the clock tree gets no non-default rule (commit 9a8c3e1).
+- Each ECO pass routes in sessions of its own (commit 8c039b3).
+- West pins kept apart (commit 90ed7f9): the pin placer had packed the
+  quad stream's 646 pins into 40 um, and global routing overflowed there.
+- Global routing at 0.25 on M2 to M4 (commit 8a6be34). At the placement's
+  adjustments it detoured the clock trunks of the intake's stretch to
+  3.7 times their length (top registers' spread 248 ps, setup -551.5 ps).
+  The placer keeps its own adjustments. Repair at global route ends with
+  a full global route (commit 8bb6726).
+- The dispatch select register (commit 0ddfdf5, above), with an assertion
+  at the crossbar that a tile's in_valid follows its in_wake, which fails
+  every bench run when the wake is one cycle early or late.
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
@@ -74,6 +99,8 @@ a reason from a report, a review or a failing test, and
 
 Each figure below names the run and commit that made it. Figures of the
 top marked "14 tiles" are from the top before the change to 12 tiles.
+Runs tvm_top_route_09 and tvm_top_route_10 are on flow commit 8bb6726;
+their figures of the layout do not yet come from the committed RTL.
 Rows marked open are in `signoff/pending` or in the list that follows.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -83,31 +110,33 @@ Rows marked open are in `signoff/pending` or in the list that follows.
 | Tile clock leaf spread | 30 ps share of 100 ps | 26.4 / 17.7 / 15.4 ps at SS / TT / FF | tvm_tile_route_03, f5db626 | met |
 | Tile static IR drop | 0.5% | 0.210% | tvm_tile_route_03, f5db626 | met |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 checks | tvm_tile_route_03, f5db626 | met |
-| Top, global-route overflow on M2 to M7 (placement) | none | 1 edge (12 tiles); 33,224 (14 tiles) | tvm_top_place_06, 3ae5c08 | open until routed |
-| Top, global-route overflow on M2 to M7 (after the tree) | none | 198 edges (12 tiles) | tvm_top_route_08, d2f5e50 | open |
-| Top, setup at SS, placement with ideal clocks | 1.0 GHz | +23.9 ps (12 tiles) | tvm_top_place_06, 3ae5c08 | met at placement |
-| Top, setup at SS, extracted (sign-off) | 0 ps | -45.7 ps, 129 endpoints (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
-| Top, hold at SS / FF, extracted (sign-off) | 0 ps | met in both modes (14 tiles) | tvm_top_eco_01, 0f1e4cf | open until rerun |
+| Top, global-route overflow on M2 to M7 (placement) | none | 0 edges (12 tiles) | tvm_top_route_10, 0ddfdf5 | met |
+| Top, global-route overflow on M2 to M7 (after the tree) | none | 0 edges (12 tiles, routing adjustments 0.25) | tvm_top_route_09, 8a6be34 | met |
+| Top, setup at SS, placement with ideal clocks | 1.0 GHz | +72.1 ps (12 tiles, RTL change 7) | tvm_top_route_10, 0ddfdf5 | met at placement |
+| Top, setup at SS, extracted (sign-off) | 0 ps | -65.0 ps, 386 endpoints (12 tiles, RTL before change 7); -50.0 ps, 52 endpoints routed before the ECO with change 7 | tvm_top_route_09, 8bb6726 (sign-off); tvm_top_route_10, 0ddfdf5 | open |
+| Top, hold at SS / FF, extracted (sign-off) | 0 ps | -4.7 / -14.2 ps, 2 scan_in to SI endpoints (12 tiles) | tvm_top_route_09, 8bb6726 | open |
 | Top, flat timing, func SS setup / FF hold | 0 ps | -65.2 / -8.2 ps (14 tiles) | tvm_top_eco_01 (`make check-flat-timing`), 0f1e4cf | open |
 | Top, signal layers | M2 to M7 | 1,727 nets on M8 (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
 | Top die area goal | 139,712 um2 | 139,700 um2 (12 tiles, floorplan); 139,712.03 (14 tiles) | floorplan of 3ae5c08 | open until signed off |
-| Top, DRC | no violations | 176 M7.W.2, 947 M8.S.4 / M8.S.5 (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
-| Top, data-pin slew | 320 ps | 83 pins over at SS (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
-| Top, clock-pin slew at TT | 60 ps | 61.7 ps, 2 pclk pins (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
-| Top, port skew | sign-off clock window | met (14 tiles) | tvm_top_eco_01, 0f1e4cf | open until rerun |
+| Top, DRC | no violations | no judged marker (12 tiles; the deck runs on 294 of 1,470 windows) | tvm_top_route_09, 8bb6726 | met |
+| Top, LVS (metal and vias traced to the cells' pins) | no short or open | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
+| Top, data-pin slew | 320 ps | 39 pins over at SS, worst 372.9 ps (12 tiles) | tvm_top_route_09, 8bb6726 | open |
+| Top, buffers at the ports | every port | scan_in[183] reaches u_regs.core_index[0]/SI without a buffer (12 tiles) | tvm_top_route_09, 8bb6726 | open |
+| Top, clock-pin slew at TT | 60 ps | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
+| Top, port skew | sign-off clock window | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
 | Core skew, tile and top registers | 100 ps | 43.6 ps SS, 45.1 ps FF (14 tiles) | tvm_top_eco_01 (`make check-skew`), 0f1e4cf | open until rerun |
-| Top static IR drop, sustained workload | 2.5% | 1.55% VDD, 1.81% VSS (14 tiles) | tvm_top_eco_01, 0f1e4cf | open until rerun |
+| Top static IR drop, sustained workload | 2.5% | 1.47% VDD, 1.92% VSS (12 tiles; the check's verdict not yet written) | tvm_top_route_09, 8bb6726 | open until judged |
 | Top static IR drop, review case R2-4 | 2.5% | 1.91% VDD, 2.03% VSS (14 tiles; sign-off cannot judge the case, `make check-ir-neighbours` stands in) | tvm_top_eco_01, check of 8c8ff69 | open (tool) |
-| Idle power ratio | 15% | 19.19% (14 tiles, BUFx12f chains) | tvm_top_eco_01 (`make check-idle-power`), 0f1e4cf | open |
+| Idle power ratio | 15% | 12.55% (idle 11.05 mW of 88.02 mW sustained, flat 12-tile top at TT) | tvm_top_route_09 (`make check-idle-power`), 8bb6726 | met (layout not signed off) |
 | SLVT share, tile / top / overall | 28% | 16.0% / 15.0% / 15.8% (14 tiles) | tvm_top_eco_01 (`make check-slvt`), 0f1e4cf | open until rerun |
-| Sustained input rate | 4.0 quads/cycle | 4.000 at 12 tiles | bench `workload`, function sign-off on d2f5e50 | met |
-| Latency, acceptance to set | 16 cycles | 15 (farthest tile), 13 (nearest), 12 tiles | `check_latency.py`, d2f5e50 | met |
+| Sustained input rate | 4.0 quads/cycle | 4.000 at 12 tiles | bench `workload`, function sign-off on 0ddfdf5 | met |
+| Latency, acceptance to set | 16 cycles | 16 (farthest tile), 14 (nearest), 12 tiles | `check_latency.py`, 0ddfdf5 | met, at the limit |
 | Tile outline | 2:1 at 54% | 2.000, 53.5% at floorplan | `make check-outline` | met |
 | Channels | at most 12 um | 6.048 um | floorplan of 3ae5c08 | met |
 | Scan chains | 350 flops | 237 (tile); the 12-tile top's not yet shifted | `make check-scan-shift` | open for the top |
-| Mutants, top / tile | 85% | 90% (27 of 30, control 20 of 20) / 93% (28 of 30) | `signoff --only mutants`, d2f5e50 (top), e3e35b7 (tile) | met |
-| Coverage, top | 90% lines and branches | 100% / 100% | `signoff --only coverage`, d2f5e50 | met |
-| Root gates closed when idle (spec section 6) | within 10 edges | 7 edges, 0 violations (12 tiles) | `check_root_gate.py`, d2f5e50 | met |
+| Mutants, top / tile | 85% | 90% (27 of 30, control 20 of 20) / 93% (28 of 30) | `signoff --only mutants`, 0ddfdf5 (top), e3e35b7 (tile) | met |
+| Coverage, top | 90% lines and branches | 100% / 100% | `signoff --only coverage`, 0ddfdf5 | met |
+| Root gates closed when idle (spec section 6) | within 10 edges | 7 edges, 0 violations in 543 checks (12 tiles) | `check_root_gate.py`, 0ddfdf5 | met |
 | Hand-off views of both levels, read alone in OpenSTA | every mode and corner reads | passes on the 14-tile top | `make handoff check-handoff`, 6a75d95 | open until rerun |
 
 Closed: the specification and model, the full RTL of both levels (frozen,
@@ -115,31 +144,43 @@ with the recorded changes), the testbench with every review case at any
 tile count, mutants and coverage above their bars, the tile from RTL to a
 signed-off GDS with its hand-off views, and the project's own latency,
 four-state, outline, tile scan-shift and root-gate checks at 12 tiles.
+On the routed 12-tile top of tvm_top_route_09, sign-off passes DRC,
+LVS, clocks (clock-pin slew and port skew), power and the grid, and the
+idle-power ratio is 12.55%.
 
 Open:
 
-- The 12-tile top from its global route to sign-off. Its first flow run
-  (`runs/tvm_top_route_08.rst`, RTL of d2f5e50) placed at +20.7 ps with
-  no overflow and built its tree at -39.8 ps, hold met, but its global
-  route stopped with 198 overflowed edges, 94 of them just inside the west
-  edge, where the pin placer had packed the quad stream's 646 pins into
-  40 um. The stages were started again from the floorplan with the pins
-  spread (commit 90ed7f9): placement at +8.8 ps with 3 overflowed edges
-  at the placement stage's global route, and the tree and global route
-  still running. Every top figure in the table that says
-  "14 tiles" is to be measured again on it.
+- The top built from the committed RTL. The sign-off run above is on the
+  RTL before change 7, and its route was started past the route stage's
+  floor. Setup misses by 65.0 ps on 386 endpoints there; with change 7
+  the routed top reads -50.0 ps on 52 endpoints before its ECO
+  (tvm_top_route_10), the worst now clock-gate enables of the intake,
+  whose gates see the clock about 170 ps ahead of their registers. The
+  next run builds the committed RTL from synthesis and mends that class.
+- Hold misses on two scan_in to SI endpoints (-14.2 ps at FF), data-pin
+  slew (39 pins over 320 ps) and an unbuffered chain head (scan_in[183])
+  on the same run, each in `signoff/pending` with its cause.
+- Signal layers (the routing check), the IR check's verdict, the
+  die-area goal and the record of that sign-off run are not given here:
+  the run was still in its routing and IR checks when these figures were
+  taken, and `runs/signoff.csv` holds the last recorded run.
+- Flat timing, core skew, the SLVT share, the top's scan shift, the
+  review case R2-4 (`make check-ir-neighbours`) and the hand-off views
+  have not been run on a 12-tile top; their rows give the 14-tile figures.
 - The issue queue can refuse one beat when its 16 entries belong to only
   three tiles: 5 of 240 generated sustained streams at 12 tiles lost one
-  cycle (the committed case does not). A 17-entry queue gave 4.000 on all
-  of them, but adds a scan level to the top's worst setup path, and is not
-  made (`doc/spec.rst` section 3.1.1).
+  cycle (the committed case does not), before and after change 7. A
+  17-entry queue gave 4.000 on all of them and is not made
+  (`doc/spec.rst` section 3.1.1).
+- Change 7 sets the farthest tiles on edge 16, the latency limit, so the
+  design supports 12 tiles only.
 - IR drop under review case R2-4 cannot be judged by sign-off, which
   counts every copy of the tile with one power (a `tool:` row in
   `signoff/pending`). The project's `make check-ir-neighbours` stands in:
-  1.91% VDD and 2.03% VSS on the routed 14-tile top, not yet run on the
-  12-tile top.
-- Idle power was 19.19% on the 14-tile top; the BUFx3 chains are expected
-  to bring it under 15% and are not yet measured.
+  1.91% VDD and 2.03% VSS on the routed 14-tile top.
+- The wake assertion checks only that a wake precedes each valid. The
+  testbench alone does not see a wake one cycle early, and mutants and
+  gate-level runs read the RTL without assertions.
 - `make signoff` has not yet run as one command from a clean checkout. The
   top's detailed route takes hours, and with the resumable route stage the
   same command, run again, continues where it stopped.
@@ -187,5 +228,5 @@ in `build/signoff/steps.txt`.
 
 The project needs the installed EDA tools (Yosys with read_slang,
 OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
-Verilator, Icarus Verilog, KLayout) and the machine's `signoff` command,
+Verilator, Icarus Verilog, KLayout, and ImageMagick for `make top-picture`) and the machine's `signoff` command,
 which is the project's sign-off.
