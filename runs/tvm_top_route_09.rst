@@ -172,8 +172,11 @@ Not checked here
 ================
 
 The sign-off of the final database ran from a checkout of commit
-50fd299 (``signoff run signoff/tvm_top.toml --record``). Its finished
-checks are summarized in the README. Its routing and IR checks had not
-ended when this record was written, so it is not yet in
-``runs/signoff.csv``. The idle-power check on the same database gave
+50fd299 (``signoff run signoff/tvm_top.toml --record``, about 80 minutes on
+nine threads) and gave SIGNOFF FAIL: setup -65.0 ps, hold -14.2 ps on two
+scan_in endpoints, 39 slew pins, the unbuffered scan_in[183] and the
+levels check (the tile's report predates the top's RTL changes) fail.
+DRC, LVS, routing, clocks, IR (1.47% / 1.92%), power, grid and the
+die-area goal pass. Its figures are in ``runs/signoff.csv``.
+The idle-power check on the same database gave
 12.55% (11.05 mW idle, 88.02 mW sustained, limit 15%).

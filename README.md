@@ -36,13 +36,16 @@ from the committed files stops there. It routed without a marker in 43
 minutes, both ECO passes and the final stage ran, and the sign-off
 passed DRC, LVS, clocks (clock-pin slew and port skew), power, the grid,
 equivalence, gate-level simulation, crossings, the bench, mutants and
-coverage. Its IR analysis read 1.47% on VDD and 1.92% on VSS against
-2.5%, but the IR check's verdict was not yet written. It
+coverage, static IR drop (1.47% on VDD and 1.92% on VSS against 2.5%),
+routing (signals on M2 to M7) and the die-area goal (139,700 um2). It
 missed setup at SS (-65.0 ps on 386 endpoints), hold on two scan_in to
 SI endpoints (-4.7 ps at SS, -14.2 ps at FF), data-pin slew (39 pins
 over 320 ps, worst 372.9 ps) and a buffer at one chain head
-(scan_in[183]). Its DRC and clock-slew rows in `signoff/pending` are
-removed, since nothing fails under them any more.
+(scan_in[183]), and its levels check found the tile's sign-off report
+older than the top's RTL changes. The pending rows of DRC, clock slew,
+routing, the die-area goal and the record are removed, since nothing
+fails under them any more, and the run's figures are in
+`runs/signoff.csv`.
 
 The worst setup class of that run, the dispatch path from
 u_intake.lane_eligible to u_xbar.bus_data[0] (about 960 ps of logic),
@@ -116,8 +119,8 @@ Rows marked open are in `signoff/pending` or in the list that follows.
 | Top, setup at SS, extracted (sign-off) | 0 ps | -65.0 ps, 386 endpoints (12 tiles, RTL before change 7); -50.0 ps, 52 endpoints routed before the ECO with change 7 | tvm_top_route_09, 8bb6726 (sign-off); tvm_top_route_10, 0ddfdf5 | open |
 | Top, hold at SS / FF, extracted (sign-off) | 0 ps | -4.7 / -14.2 ps, 2 scan_in to SI endpoints (12 tiles) | tvm_top_route_09, 8bb6726 | open |
 | Top, flat timing, func SS setup / FF hold | 0 ps | -65.2 / -8.2 ps (14 tiles) | tvm_top_eco_01 (`make check-flat-timing`), 0f1e4cf | open |
-| Top, signal layers | M2 to M7 | 1,727 nets on M8 (14 tiles) | tvm_top_eco_01, 0f1e4cf | open |
-| Top die area goal | 139,712 um2 | 139,700 um2 (12 tiles, floorplan); 139,712.03 (14 tiles) | floorplan of 3ae5c08 | open until signed off |
+| Top, signal layers | M2 to M7 | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
+| Top die area goal | 139,712 um2 | 139,700 um2 (12 tiles) | tvm_top_route_09, 8bb6726 | met |
 | Top, DRC | no violations | no judged marker (12 tiles; the deck runs on 294 of 1,470 windows) | tvm_top_route_09, 8bb6726 | met |
 | Top, LVS (metal and vias traced to the cells' pins) | no short or open | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
 | Top, data-pin slew | 320 ps | 39 pins over at SS, worst 372.9 ps (12 tiles) | tvm_top_route_09, 8bb6726 | open |
@@ -125,7 +128,7 @@ Rows marked open are in `signoff/pending` or in the list that follows.
 | Top, clock-pin slew at TT | 60 ps | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
 | Top, port skew | sign-off clock window | met (12 tiles) | tvm_top_route_09, 8bb6726 | met |
 | Core skew, tile and top registers | 100 ps | 43.6 ps SS, 45.1 ps FF (14 tiles) | tvm_top_eco_01 (`make check-skew`), 0f1e4cf | open until rerun |
-| Top static IR drop, sustained workload | 2.5% | 1.47% VDD, 1.92% VSS (12 tiles; the check's verdict not yet written) | tvm_top_route_09, 8bb6726 | open until judged |
+| Top static IR drop, sustained workload | 2.5% | 1.47% VDD, 1.92% VSS (12 tiles) | tvm_top_route_09, 8bb6726 | met (layout not signed off) |
 | Top static IR drop, review case R2-4 | 2.5% | 1.91% VDD, 2.03% VSS (14 tiles; sign-off cannot judge the case, `make check-ir-neighbours` stands in) | tvm_top_eco_01, check of 8c8ff69 | open (tool) |
 | Idle power ratio | 15% | 12.55% (idle 11.05 mW of 88.02 mW sustained, flat 12-tile top at TT) | tvm_top_route_09 (`make check-idle-power`), 8bb6726 | met (layout not signed off) |
 | SLVT share, tile / top / overall | 28% | 16.0% / 15.0% / 15.8% (14 tiles) | tvm_top_eco_01 (`make check-slvt`), 0f1e4cf | open until rerun |
@@ -160,10 +163,9 @@ Open:
 - Hold misses on two scan_in to SI endpoints (-14.2 ps at FF), data-pin
   slew (39 pins over 320 ps) and an unbuffered chain head (scan_in[183])
   on the same run, each in `signoff/pending` with its cause.
-- Signal layers (the routing check), the IR check's verdict, the
-  die-area goal and the record of that sign-off run are not given here:
-  the run was still in its routing and IR checks when these figures were
-  taken, and `runs/signoff.csv` holds the last recorded run.
+- The tile's sign-off report predates the top's RTL changes, which the
+  top's levels check counts; `make signoff` runs the tile's sign-off
+  again.
 - Flat timing, core skew, the SLVT share, the top's scan shift, the
   review case R2-4 (`make check-ir-neighbours`) and the hand-off views
   have not been run on a 12-tile top; their rows give the 14-tile figures.
