@@ -46,6 +46,10 @@ export TOP_HALO_Y        = 1.08
 # ==============================================================
 
 export TOP_SCAN_MAX_CHAIN = 350
+# Each top chain starts at a buffer beside its scan_in pin, since
+# no later stage need put one there (scan_in[183] of
+# tvm_top_route_09 met its first flop's SI directly).
+export TOP_SCAN_HEAD_BUFFER = BUFx2_ASAP7_75t_R
 
 # ==============================================================
 # Placement
@@ -109,6 +113,14 @@ export CLOCK_GATE_GROUP      = 8
 export CLOCK_BRANCH_REGS     = 96
 export CLOCK_SPLIT_MIN_REGS  = 16
 export CLOCK_MERGE_UM        = 40
+
+# A gate of at most 16 registers whose enable has less than 200 ps of
+# slack with ideal clocks at placement drives its registers directly,
+# with no tree below it (cts.tcl). An ICGx3 drives 16 flops of a
+# cluster of about 20 by 14 um.
+export CLOCK_GATE_DIRECT_SLACK_PS = 200
+export CLOCK_GATE_DIRECT_REGS     = 16
+export CLOCK_GATE_DIRECT_CELL     = ICGx3_ASAP7_75t_L
 
 # Delay chains of this buffer balance the branches, the tile tree's
 # taps and the two trees' roots (clock_balance.tcl), one buffer for
@@ -190,6 +202,9 @@ export ECO_CLOCK_TRIM          = 1
 # the routed nets in place (an empty list skips the repair).
 export ECO_SETUP_MOVES         = vt_swap sizeup swap
 export ECO_SETUP_REPAIR_TNS    = 100
+# Slew margin of the repair pass's electrical repair, in percent of
+# 320 ps, for the nets it makes, which carry no wire until routed
+export ECO_SLEW_MARGIN         = 10
 
 # ==============================================================
 # Fill

@@ -112,6 +112,42 @@ proc clock_run {name from to y input} {
     return $net
 }
 
+# A small gate whose enable arrives late gets no tree of its own
+# below it. The tree builder put two levels of buffers under the
+# intake's 16-register gates, so their clock pins took the clock
+# 170 ps ahead of their registers and the enable lost those 170 ps:
+# -36.0 ps at global route on tvm_top_route_10, from 92 to 170 ps
+# with ideal clocks at placement. A gate of at most
+# CLOCK_GATE_DIRECT_REGS registers whose enable has less than
+# CLOCK_GATE_DIRECT_SLACK_PS of slack drives them directly as
+# CLOCK_GATE_DIRECT_CELL, and the balance puts the gate that much
+# later: -20.9 ps after the tree's repair on route_10's placement,
+# against -25.1 ps, with no small gate among the 20 worst paths. A
+# trial that split the large gates (604 registers) into such pieces
+# too gave each enable 38 loads, spread the top's registers over
+# 44 ps and read -281.9 ps after repair, on quad_data inputs that
+# hold repair had lengthened, so large gates keep their trees. The
+# slacks are read while the gates are still on the clock net.
+estimate_parasitics -placement
+set direct [dict create]
+foreach iterm [$clk_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set slack [get_property [get_pins [string map {\[ \\\[ \] \\\]} [$gate getName]]/ENA] slack_max]
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$slack >= $::env(CLOCK_GATE_DIRECT_SLACK_PS) || $gclk eq "NULL"} continue
+    set registers 0
+    foreach load [$gclk getITerms] {
+        if {[$load isInputSignal]} {
+            incr registers
+        }
+    }
+    if {$registers <= $::env(CLOCK_GATE_DIRECT_REGS)} {
+        dict set direct $gate 1
+    }
+}
+puts "cts: [dict size $direct] clock gates with enable slack under $::env(CLOCK_GATE_DIRECT_SLACK_PS) ps drive their registers directly"
+
 # ==============================================================
 # Clock sinks
 # ==============================================================
@@ -156,6 +192,7 @@ proc gate_registers {gate} {
     }
     return $registers
 }
+
 
 set gate_station [dict create]
 set clones 0
@@ -238,6 +275,9 @@ foreach gate $gates {
         $clone setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
         $clone setPlacementStatus PLACED
         dict set gate_station $clone $index
+        if {[dict exists $direct $gate]} {
+            dict set direct $clone 1
+        }
         incr clones
     }
 }
@@ -360,6 +400,7 @@ for {set level 1} {$level <= $station_levels} {incr level} {
 }
 
 set branch_nets {}
+set direct_gates 0
 dict for {index net} $level_nets {
     if {[dict exists $station_regs $index]} {
         set part 0
@@ -386,7 +427,10 @@ dict for {index net} $level_nets {
             clock_buffer clock_gates_${index}_$group $::env(CLOCK_STATION_BUFFER) $x $y $net $group_net
             foreach gate $members {
                 [$gate findITerm CLK] connect $group_net
-                if {[llength [gate_registers $gate]]} {
+                if {[dict exists $direct $gate]} {
+                    $gate swapMaster [$db findMaster $::env(CLOCK_GATE_DIRECT_CELL)]
+                    incr direct_gates
+                } elseif {[llength [gate_registers $gate]]} {
                     lappend branch_nets [[$gate findITerm GCLK] getNet]
                 }
             }
@@ -394,7 +438,7 @@ dict for {index net} $level_nets {
         }
     }
 }
-puts "cts: register tree with [dict size $level_nets] stations and [llength $branch_nets] branch nets"
+puts "cts: register tree with [dict size $level_nets] stations and [llength $branch_nets] branch nets, $direct_gates clock gates driving their registers directly"
 
 # ==============================================================
 # Other clocks

@@ -223,6 +223,25 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # parasitics in a repair pass, which has no estimator source, and are
 # therefore not among the moves.
 
+# ==============================================================
+# Electrical repair
+# ==============================================================
+# The extracted slews of the routed top exceed the library's 320 ps
+# on select and output nets that repair at global route had left
+# within its 20% margin: 56 pins on tvm_top_route_10, 39 at the
+# sign-off of tvm_top_route_09 (worst 372.9 ps). They are repaired
+# here on the extracted parasitics, before setup, with the same
+# release of scan_en as in the earlier stages.
+
+if {$eco_pass eq "repair"} {
+    set_max_transition 320 [current_design]
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    set electrical [timing_figures]
+    puts [format "eco: electrical repair leaves %d slew violations" [dict get $electrical slew_violations]]
+}
+
 set setup_moves [join $::env(ECO_SETUP_MOVES) ,]
 if {$eco_pass eq "repair" && $setup_moves ne ""} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $setup_moves \

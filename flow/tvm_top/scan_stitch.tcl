@@ -138,6 +138,21 @@ proc drop_dangling {net} {
     }
 }
 
+# A buffer at the chain's first flop, between the scan_in port of
+# BIT and the chain. The port sits on the die edge beyond a tile, so
+# the buffer goes where the legalizer finds room: on the spine.
+# Returns the net that the buffer drives.
+proc head_buffer {bit port_net first} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SCAN_HEAD_BUFFER)] scan_head_$bit]
+    $inst setLocation {*}[$first getLocation]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_head_${bit}_net]
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
 # Connect one chain from its scan_in bit to its scan_out bit
 proc stitch {bit insts} {
     global block
@@ -151,6 +166,7 @@ proc stitch {bit insts} {
         incr tail -1
     }
     set insts [concat [lreplace $insts $tail $tail] [list [lindex $insts $tail]]]
+    set scan_net [head_buffer $bit $scan_net [lindex $insts 0]]
     foreach inst $insts {
         [$inst findITerm SI] connect $scan_net
         set scan_net [[$inst findITerm QN] getNet]
