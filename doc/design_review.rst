@@ -336,4 +336,11 @@ design.
        takes its wake from the queue flags (one cycle early) or registers
        it twice (one cycle late). ``make check-latency`` gives 16
        edges for tiles 8 to 11 and 14 for tiles 0 to 3 (RTL changes
-       after freeze, section 5)
+       after freeze, section 5). The testbench switches the design's
+       assertions on at the release of rst_n: the tile's gate-level
+       runs start from random register states, and before the first
+       core reset the assertion failed on the first edges of every run
+       from seed 2. With the testbench so changed, the tile's
+       ``signoff --only gatesim`` passes 22 of 22 runs, the top's bench
+       15 of 15 items, and a bench with segment 0's wake held low fails
+       all 11 of its runs on ``wake_ahead``

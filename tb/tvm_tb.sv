@@ -1623,7 +1623,11 @@ module tvm_tb;
     note($sformatf("test %s case %s ready %s seed %0d clk %0.3f ns pclk %0.3f ns offset %0.3f ns", test_name,
                    case_name, ready_mode, seed, clk_period_ns, pclk_period_ns, pclk_offset_ns));
 
-    // Power-up
+    // Power-up. Until its first core reset the design holds whatever
+    // power-up left (the synchronizer asserts the core reset two clk
+    // edges after the pin), and its assertions do not hold, so they
+    // are switched on at the release of rst_n.
+    $assertoff(0, dut);
     rst_n        = 1'b0;
     presetn      = 1'b0;
     scan_en      = 1'b0;
@@ -1637,6 +1641,7 @@ module tvm_tb;
     presetn = 1'b1;
     #(20.0 * random_unit());
     rst_n = 1'b1;
+    $asserton(0, dut);
     await_core_ready();
 
     case (test_name)
