@@ -53,7 +53,9 @@ def build_and_run(arguments):
 
     harness = [require_file(os.path.join(arguments.checks, name)) for name in ("icg_model.v", "xstate_tb.sv")]
     image = os.path.join(arguments.build, "xstate.vvp")
-    run(["iverilog", "-g2012", "-o", image, "-s", "xstate_tb", f"-Pxstate_tb.NUM_TILES={arguments.num_tiles}",
+    # Icarus cannot compile the RTL's concurrent assertions, and the
+    # check judges unknowns only, so they are left out of the image.
+    run(["iverilog", "-g2012", "-gno-assertions", "-o", image, "-s", "xstate_tb", f"-Pxstate_tb.NUM_TILES={arguments.num_tiles}",
          *sources, *harness], os.path.join(arguments.build, "build.log"), arguments.build_timeout)
     return run(["vvp", "-n", image], os.path.join(arguments.build, "run.log"), arguments.run_timeout)
 
