@@ -66,7 +66,8 @@ $(eval $(call top_stamp_rule,route_start,$(TOP_STAMPS)/grt_repair.hash,$(TOP_DIR
 $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/route_start.hash,$(TOP_DIR)/route.tcl $(TOP_DIR)/route_steps.tcl,))
 $(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl eco_procs.tcl eco_route.tcl eco_check.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
 $(eval $(call top_stamp_rule,eco2,$(TOP_STAMPS)/eco.hash,$(TOP_DIR)/eco.tcl,))
-$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco2.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
+$(eval $(call top_stamp_rule,eco3,$(TOP_STAMPS)/eco2.hash,$(TOP_DIR)/eco.tcl,))
+$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco3.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
 .PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final top-bumps ci-top-early
@@ -194,9 +195,19 @@ top-eco2: $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco2.hash | $(TOP_RESULTS)/5_3_eco.odb
 	$(call top_eco_pass,repair,5_3_eco.odb,5_4_eco)
 
+# A third pass repairs again on the second pass's extracted route.
+# The second pass's buffers carry no wire until they are routed, so
+# its estimate is optimistic: +0.1 ps of setup and 0 slew violations
+# became -37.3 ps and 12 pins over 320 ps once routed
+# (tvm_top_route_11). The third pass sees every net extracted.
+top-eco3: $(TOP_RESULTS)/5_5_eco.odb
+
+$(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco3.hash | $(TOP_RESULTS)/5_4_eco.odb
+	$(call top_eco_pass,repair,5_4_eco.odb,5_5_eco)
+
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_4_eco.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_5_eco.odb
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/final.tcl RUN_LOG_NAME_STEM=6_final
 	test -s $@
