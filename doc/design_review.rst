@@ -224,9 +224,14 @@ reason, because it must still be run on the 12-tile top.
      - none
      - Because the round trip and the reservation width follow
        NUM_SEGMENTS in the RTL, no merge on the return bus can collide.
+       The count registers of change 8 (RTL changes after freeze,
+       section 2) keep the widths and add one edge to every drop count.
+       The chain still clears within the minimum reset.
      - bench ``drain`` (pulses, then held high) and ``mixed`` (random
        ready) pass at 12 tiles (function sign-off on the RTL of commit
-       d2f5e50)
+       d2f5e50). Every bench run checks DROP_BLOCKS against its expected
+       count, and all 11 pass with the count registers (RTL changes
+       after freeze, section 5)
    * - R3-5
      - Latency with one segment fewer. The farthest bus register is
        that of segment 2, and the farthest tiles therefore set on edge 15

@@ -23,8 +23,9 @@ of run tvm_top_route_04 with its clock tree built. Change 5 follows from
 the placement trials A2 and A6 of run record tvm_top_place_06,
 change 6 from the sign-off bench at 12 tiles (run h12_bench), and
 change 7 from the global route of the 12-tile top (run
-tvm_top_route_09). Timing figures are read at SS. The changes are
-listed below.
+tvm_top_route_09), and change 8 from the ECO repair pass on the routed
+and extracted 12-tile top (run tvm_top_route_11, flow of commit
+de4bba4). Timing figures are read at SS. The changes are listed below.
 
 ===  ======================  ===================================  ==========================================
 No.  Files                   Change                               Reason
@@ -79,6 +80,17 @@ No.  Files                   Change                               Reason
                              section 3.1.2). The wake of each     the path can lose the slot select
                              segment moves one stage later, and   stage only if the payload multiplexer
                              pending_tiles is removed.            reads a registered one-hot select.
+8    tvm_drain.sv            Each tile's stat_drop count is       Run tvm_top_route_11 after the ECO repair
+                             registered once (tile_drop) before   pass, ``build/tvm_top/reports/asap7/``
+                             its station adds it, and every drop  ``tvm_top/base/5_4_eco_setup.rpt``: worst
+                             count reaches DROP_BLOCKS one edge   setup -37.3 ps from g_tile[0].u_tile/
+                             later (marker specification,         stat_drop[1] to u_drain.drop_sum[0][6],
+                             section 3.4.1).                      second -22.8 ps to drop_sum[0][4] on the
+                                                                  same path. The tile output arrives
+                                                                  479.1 ps after the tile's clk pin (clock
+                                                                  at 547.3 ps), and the adder and wire
+                                                                  take about 690 ps. Four endpoints fail,
+                                                                  TNS -73.8 ps.
 ===  ======================  ===================================  ==========================================
 
 The queue count and its copy carry the keep attribute as well, because
@@ -244,6 +256,33 @@ removed. With them in_wake of tiles 0 to 3 was high while the queue held
 an entry of the tile, which ends on the issue edge and is therefore one
 cycle too early for the delayed bus.
 
+Change 8 moves the station's adder out of the cycle in which a count
+leaves its tile. Each station added the counts of its four tiles and the
+sum from the west in that cycle, behind the tile's output delay and the
+wire from the tile to the station. The count registers take the counts
+first, and the station adds them in the next cycle. Like the sums, the
+registers have no reset, and the chain still clears within the minimum
+reset (marker specification, section 3.4.1). The failing endpoints of the
+report are listed below. Change 8 addresses the two bits of drop_sum[0]
+alone.
+
+==========================================  =======================  ===========
+Startpoint                                  Endpoint                 Slack (ps)
+==========================================  =======================  ===========
+g_tile[0].u_tile/stat_drop[1]               u_drain.drop_sum[0][6]   -37.3
+g_tile[0].u_tile/stat_drop[1]               u_drain.drop_sum[0][4]   -22.8
+u_xbar.bus_valid[0][1]                      g_tile[0].u_tile/        -6.9
+                                            in_data[3]
+u_intake.prior_open[2]                      ``_89827_/ENA`` (ICG)    -6.7
+==========================================  =======================  ===========
+
+The TNS of -73.8 ps is that of ``5_4_eco_summary.txt`` in the same
+folder. A third repair pass on the same database (``5_5_eco_setup.rpt``)
+left -14.6 ps on drop_sum[0][6], -0.5 ps on drop_sum[0][4] and -0.7 ps
+on the clock-gate enable, since threshold swaps and sizing cannot shorten
+the adder and the wire from tile 0 any further. The endpoints outside the
+drop statistics are left to the flow.
+
 3 Latency
 =========
 
@@ -280,6 +319,10 @@ Behaviour                              Before        After
 Latency, farthest / nearest tile       15 / 13       16 / 14
 Tile counts within the latency limit   12 to 16      12
 =====================================  ============  ============
+
+Change 8 adds no cycle to the quad path. Every drop count reaches
+DROP_BLOCKS one edge later, 4 to 6 edges after it leaves its tile in
+place of 3 to 5 (marker specification, section 3.4.1).
 
 4 Size and timing
 =================
@@ -422,6 +465,11 @@ setup at SS was +72.1 ps after placement with ideal clocks (+8.8 ps
 before), and -36.0 ps with TNS -143 ps after global-route repair (-50.4
 ps and -3,173 ps before). The dispatch path no longer appears among the
 worst paths.
+
+Change 8 adds 12 x 5 = 60 flops to the drain, without reset or enable,
+and no logic. The top was not synthesized, placed or timed with change
+8.
+
 5 Verification
 ==============
 
@@ -671,3 +719,33 @@ of the wake of change 7 therefore rests on the derivation in section 2.
 The three surviving mutants are those of change 6. Gate-level
 simulation, equivalence, crossings and the timing of a placed or routed
 top were not run on change 7.
+
+Change 8 was verified with the runs below, on the RTL as changed at 12
+tiles. The limits files are those of the commit.
+
+===============================================  ============================================
+Run                                              Result
+===============================================  ============================================
+``signoff run signoff/tvm_top.toml --only``      lock (2 of 2), design (14 of 14), bench (15
+``lock,design,bench,coverage,mutants``           of 15) and coverage (100% of 1,024 lines and
+(run drop_signoff)                               322 branches) pass. Mutants 90% (27 of 30)
+                                                 and 100% of control (20 of 20).
+                                                 bench_quads_per_cycle and
+                                                 bench_min_quads_per_cycle 4.000
+``make check-latency``                           farthest 16 edges (tiles 8 to 11), nearest
+                                                 14 (tiles 0 to 3), pass
+``make check-xstate``                            0 unknowns, 2 records, pass
+``make check-root-gate``                         pass, 543 checks in six runs, no violation,
+                                                 latest gated edge 7 edges after the quiet
+                                                 point
+tvm_drain alone in Icarus (a scratch bench,      drop_count 4, 3 and 2 edges after the count
+not kept), one count of 7 from tiles 0, 4 and    leaves its tile, and with the sample and the
+8 in turn                                        counter 6, 5 and 4 edges to DROP_BLOCKS
+===============================================  ============================================
+
+Every bench run checks DROP_BLOCKS against its expected count once the
+output is quiet, and none checks the edge on which a count arrives. The
+testbench therefore passed unchanged. No mutant of the draw fell on the
+count registers, and the three survivors are those of change 6.
+Gate-level simulation, equivalence, crossings and the timing of a placed
+or routed top were not run on change 8.

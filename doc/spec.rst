@@ -442,34 +442,42 @@ core reset state that the pclk side samples leaves from
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each tile reports on stat_drop the blocks that its lane stage dropped in
-the cycle. The drain carries their sum east along its stations. The
-station of segment s registers the sum from the station west of it plus
-the counts of the tiles in its segment, and the register block samples
-the last station's sum before adding it to DROP_BLOCKS. A count therefore
-crosses at most one segment in a cycle. The sums are 9 bits wide, enough
-for 16 tiles of at most 31 blocks each. They have no reset. At 12 tiles
+the cycle. The drain registers the count of each tile once (tile_drop)
+and carries the sum east along its stations. The station of segment s
+registers the sum from the station west of it plus the registered counts
+of the tiles in its segment, and the register block samples the last
+station's sum before adding it to DROP_BLOCKS. A count therefore crosses
+at most one segment in a cycle, and the cycle in which it leaves its tile
+holds no adder. The counts are 5 bits wide and the sums 9 bits, enough
+for 16 tiles of at most 31 blocks each. Neither has a reset. At 12 tiles
 the count of each tile is zero from the eighth clk edge after rst_n falls,
-and the three stations and the sample hold zeros from the twelfth, well
-within the minimum reset.
+the count registers from the ninth, and the three stations and the
+sample hold zeros from the thirteenth. The chain is therefore clear 13
+edges after rst_n falls, well within the minimum reset of 48 clk periods
+(section 2.2).
 
 Before this chain, the register block summed the tiles of each segment
 into a register at the east end, and the counts of the western tiles
 therefore crossed the spine in one cycle. After the first full pass (run
 tvm_top_final_01) four of those paths failed setup at SS, the worst at
--105.0 ps from tile 5.
+-105.0 ps from tile 5. Without the count registers the station added
+each count in the cycle in which it left its tile. The tile's output
+arrives late in that cycle, and on the routed and extracted 12-tile top
+(run tvm_top_route_11) the path from tile 0 into the sum of segment 0
+failed setup at SS by -37.3 ps.
 
 The drain has (NUM_TILES + 3) / 4 segments, three at 12 tiles, each
-with four tiles. A count takes three edges through the station of its
-segment, the sample and the counter, and one more for each station
-further east.
+with four tiles. A count takes four edges through its count register,
+the station of its segment, the sample and the counter, and one more for
+each station further east.
 The delays at 12 tiles are given below. Only the counters see them.
 
 =======  ========  ================================================
 Segment  Tiles     Edges from stat_drop to DROP_BLOCKS
 =======  ========  ================================================
-0        0 to 3    5
-1        4 to 7    4
-2        8 to 11   3
+0        0 to 3    6
+1        4 to 7    5
+2        8 to 11   4
 =======  ========  ================================================
 
 3.5 Latency

@@ -282,9 +282,17 @@ module tvm_drain #(
   // ============================================================
 
   // Each station adds the drop counts of its own tiles to the sum from
-  // the station west of it. The sums have no reset: the tiles clear
-  // their counts within the minimum reset, which flushes the chain.
+  // the station west of it. The counts and sums have no reset: the tiles
+  // clear their counts within the minimum reset, which flushes the chain.
+  logic [NUM_TILES-1:0][4:0]     tile_drop;
   logic [8:0]                    drop_sum [NUM_SEGMENTS];
+
+  // A tile's count leaves it late in the cycle, and the station's adder
+  // with the wire from the tile does not fit in the rest. Each count is
+  // therefore registered before its station adds it.
+  always_ff @(posedge clk) begin
+    tile_drop <= stat_drop;
+  end
 
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_drop
     logic [8:0] feed_sum;
@@ -299,7 +307,7 @@ module tvm_drain #(
     always_comb begin
       merge_sum = feed_sum;
       for (int t = 4 * s; t < 4 * s + 4 && t < NUM_TILES; t++)
-        merge_sum = merge_sum + {4'd0, stat_drop[t]};
+        merge_sum = merge_sum + {4'd0, tile_drop[t]};
     end
 
     always_ff @(posedge clk) begin
