@@ -24,12 +24,10 @@ The function, formats and registers are defined in the interface
 specification, and the structure and budgets in the marker specification.
 The outline, pin positions, supply straps, bumps and scan ports below are
 those of the 12-tile floorplan (trial A6, run record tvm_top_place_06).
-The 12-tile top has not yet been routed. Its layout figures (insertion
-delay, skew, IR drop, power, slack and chain lengths) are therefore
-given from the 14-tile top, 809.784 x 172.530 um, of its first full pass
-(run tvm_top_final_01) and its ECO run (tvm_top_eco_01), and every table
-that holds them says so. They will be replaced by those of the 12-tile
-top once it is routed. The tile's figures come from its own runs
+The layout figures of the top (insertion delay, skew, IR drop, power,
+slack and chain lengths) are those of the routed 12-tile top of run
+tvm_top_route_11, unless a table names the 14-tile top, 809.784 x
+172.530 um, of runs tvm_top_final_01 and tvm_top_eco_01. The tile's figures come from its own runs
 (tvm_tile_route_02 c and tvm_tile_route_03), which the change of tile
 count does not affect. The top is not signed off, and the items that
 stay open are listed in section 8.
@@ -99,17 +97,17 @@ pclk   10 ns           10 ns          30 ps / 8 ps
 
 The block contains a clock tree from each clock pin. The insertion delay
 from each pin to the mean arrival at the block's registers, and the skew
-seen at the registers behind the ports, are given below for the 14-tile
-top (run tvm_top_final_01, routed and extracted).
+seen at the registers behind the ports, are given below for the 12-tile
+top (sign-off run of tvm_top_route_11, routed and extracted).
 
 =======================================  ========  ========  ========  ========
 Figure                                   SS        TT        FF        Limit
 =======================================  ========  ========  ========  ========
-clk pin to mean register arrival         711.4 ps  566.3 ps  487.8 ps  n/a
-pclk pin to mean register arrival        151.8 ps  115.1 ps  94.9 ps   n/a
-Worst clk port register off the mean     105.6 ps  90.7 ps   79.8 ps   50 ps
-Worst pclk port register off the mean    9.5 ps    11.1 ps   11.9 ps   500 ps
-Core skew, tile and top port registers   137.9 ps  n/a       74.5 ps   100 ps
+clk pin to mean register arrival         769.0 ps  603.5 ps  508.4 ps  n/a
+pclk pin to mean register arrival        121.2 ps  91.0 ps   74.2 ps   n/a
+Worst clk port register off the mean     18.2 ps   17.7 ps   21.1 ps   50 ps
+Worst pclk port register off the mean    5.6 ps    4.0 ps    3.0 ps    500 ps
+Core skew, tile and top port registers   65.8 ps   n/a       55.6 ps   100 ps
 =======================================  ========  ========  ========  ========
 
 The Liberty views include the insertion delay in their arcs. For the
@@ -117,9 +115,10 @@ budgets of section 2 to hold, the chip's port registers must be clocked
 at the block's mean arrival. The chip's tree must therefore bring clk to
 the block's pin one insertion delay ahead of the chip's port registers.
 
-In that run the worst clk port register is u_drain.event_record, the
-only one of 1,387 over its limit. Core skew is measured by ``make
-check-skew`` across the port registers of both levels.
+No port register of the 1,388 on clk is over its limit. On the 14-tile
+top of tvm_top_final_01 the worst, u_drain.event_record, was 105.6 ps
+off the mean at SS. Core skew is measured by ``make check-skew`` across
+the port registers of both levels.
 
 Each tile is clocked at its clk pin, and its insertion delay is fixed
 as a target before the top is built (293 ps at SS, within 10 ps). The
@@ -191,15 +190,15 @@ FF      0.77 V        0 C
 
 The power of the sustained workload (four quads per cycle) and of idle
 (no open window, both clocks running) is given below, at TT, for the
-12-tile top of run tvm_top_route_09 (RTL before change 7).
+12-tile top of run tvm_top_route_11 (RTL of change 7).
 
 =======================================  =========  ===================================
 Figure                                   Power      Source
 =======================================  =========  ===================================
-Sustained, tiles from their own run      58.4 mW    tvm_top_route_09, sign-off IR
-Sustained, flat                          88.02 mW   tvm_top_route_09, check-idle-power
-Idle, flat                               11.05 mW   tvm_top_route_09, check-idle-power
-Idle ratio                               12.55%     limit 15%
+Sustained, tiles from their own run      58.49 mW   tvm_top_route_11, sign-off power
+Sustained, flat                          87.06 mW   tvm_top_route_11, check-idle-power
+Idle, flat                               11.05 mW   tvm_top_route_11, check-idle-power
+Idle ratio                               12.69%     limit 15%
 =======================================  =========  ===================================
 
 5.2 Bump plan and IR drop
@@ -239,16 +238,18 @@ as below, because their drops add.
 Share                               Limit      Measured, VDD / VSS   Run
 ==================================  =========  ====================  ============================
 Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03
-Top, bumps to the tile straps       2.5%       1.47% / 1.92%         tvm_top_route_09, 12 tiles
+Top, bumps to the tile straps       2.5%       1.274% / 1.841%       tvm_top_route_11, 12 tiles
 Chip, above the M9 feed points      none       not analysed          n/a
 ==================================  =========  ====================  ============================
 
-The 12-tile top's worst drop under the sustained workload is 10.3 mV on
-VDD and 13.4 mV on VSS, with 56 and 39 bumps (sign-off run of
-tvm_top_route_09), against 10.8 and 12.7 mV on the 14-tile top with 48
-bumps on each rail (tvm_top_eco_01). Review case R2-4 has been run on the
-routed 14-tile top only (section 8), and review case R3-7 (design review
-record, section 3) covers the bump plan of the 12-tile die.
+The 12-tile top's worst drop under the sustained workload is 8.92 mV on
+VDD and 12.9 mV on VSS, with 56 and 39 bumps (sign-off run of
+tvm_top_route_11), against 10.8 and 12.7 mV on the 14-tile top with 48
+bumps on each rail (tvm_top_eco_01). Under review case R2-4 (four
+neighbouring tiles loaded) ``make check-ir-neighbours`` gives 1.913% on
+VDD and 2.456% on VSS on the same database (section 8), and review case
+R3-7 (design review record, section 3) covers the bump plan of the
+12-tile die.
 
 6 Scan
 ======
@@ -285,11 +286,12 @@ Shift runs both clocks at 10 ns with scan_en held at 1, and the scan
 ports then have 4 ns of the period in each direction. The ASAP7 scan
 flop has only an inverted output. Each flop of a chain therefore inverts
 the data, and a chain of odd length gives out the complement of what was
-shifted in. All chains of the tile and of the 14-tile top have been
+shifted in. All chains of the tile and of the 12-tile top have been
 shifted in simulation by ``make check-scan-shift`` and ``make
-check-scan-shift-top`` (208 chains, run tvm_top_eco_01). The 12-tile
-top's chains have not yet been shifted. Capture is not a signed-off
-mode, and the block gives no capture SDC.
+check-scan-shift-top``: 184 of 184 chains and 44,842 flops on the
+12-tile top of run tvm_top_route_11, the longest of 276 flops. Each top
+chain starts at a buffer beside its first flop. Capture is not a
+signed-off mode, and the block gives no capture SDC.
 
 7 Views
 =======
@@ -299,8 +301,8 @@ mode, and the block gives no capture SDC.
 
 ``make handoff`` collects both levels' views into ``build/handoff/tvm_tile``
 and ``build/handoff/tvm_top``. The top's sets described here were written
-from the 14-tile top of run tvm_top_eco_01, and the 12-tile top's sets
-will be written once it is routed. Each set holds the files below and a
+from the 12-tile top of run tvm_top_route_11, which is not signed off.
+Each set holds the files below and a
 ``manifest.txt`` with the commit of the checkout, the database that the
 views were written from and the SHA-256 of every file.
 
@@ -385,32 +387,32 @@ check-flat-timing`` (section 8).
 
 The top is not signed off. The items below stay open, each with its
 figure and the run that measured it. The figures are those of the
-sign-off run on the routed 12-tile top of tvm_top_route_09 (flow of
-commit 8bb6726, RTL before change 7) and of the project's checks on the
-same database, unless the row names the 14-tile top of tvm_top_eco_01.
-DRC, LVS, clocks (clock-pin slew and port skew), power, the grid,
-routing on M2 to M7, the die-area goal and static IR drop under the
-sustained workload (1.47% VDD, 1.92% VSS) pass on the 12-tile top, and
-its idle-power ratio is 12.55% (limit 15%). The open
-items are kept in ``signoff/pending`` while they are judged.
+sign-off run on the routed 12-tile top of tvm_top_route_11 (flow of
+commit b1cbc01, RTL of change 7) and of the project's checks on the same
+database. Hold, the port buffers, DRC, LVS, clocks (clock-pin slew and
+port skew), power, the grid, routing on M2 to M7, the die-area goal,
+static IR drop under the sustained workload (1.274% VDD, 1.841% VSS),
+core skew (65.8 ps) and the idle-power ratio (12.69%, limit 15%) pass on
+that top. The open items are kept in ``signoff/pending`` while they are
+judged.
 
 =============================  ==================================  ===========  =====================
 Item                           Figure                              Limit        Run
 =============================  ==================================  ===========  =====================
-Setup, func SS                 -65.0 ps on 386 endpoints           0 ps         tvm_top_route_09
-Hold, SS / FF                  -4.7 / -14.2 ps, 2 scan endpoints   0 ps         tvm_top_route_09
-Data pin slew, SS              372.9 ps, 39 pins over              320 ps       tvm_top_route_09
-Buffer at each port            scan_in[183] has none               every port   tvm_top_route_09
-Flat timing, func SS / FF      setup -65.2 ps, hold -8.2 ps        0 ps         tvm_top_eco_01
-IR drop, review case R2-4      1.91% / 2.03% (14 tiles)            2.5%         tvm_top_eco_01
+Setup, func SS                 -14.6 ps on 3 endpoints             0 ps         tvm_top_route_11
+Data pin slew, SS              328.4 ps, 5 pins over               320 ps       tvm_top_route_11
+Flat timing, func SS / FF      setup -47.6 ps, hold -3.1 ps        0 ps         tvm_top_route_11
+IR drop, review case R2-4      1.913% / 2.456%, met by the         2.5%         tvm_top_route_11
+                               project's check only
 =============================  ==================================  ===========  =====================
 
-The setup misses of tvm_top_route_09 lie on the dispatch path into the
-crossbar's bus 0 register, which RTL change 7 splits with a dispatch
-select register. With it the routed top reads -50.0 ps on 52 endpoints
-before its ECO (run tvm_top_route_10), the worst now clock-gate enables
-in the intake. The change adds one cycle to the quad path (interface
-specification, section 3.5). The slew misses are the far loads of
-select nets in the intake's stretch. The views of section 7 are those of
-the 14-tile top and will be written again from the database that closes
-these items.
+Two of the setup misses lie on the drop counts of tile 0 into the first
+drain station's sum, which RTL change 8 registers before the adder
+(drop counts then reach DROP_BLOCKS one edge later). The third, -0.7 ps,
+is a clock-gate enable in the intake. The slew misses are the output
+buffers of five tile scan chains, which drive the M7 wire across their
+tile to the pin and the port's 20 fF. The flat setup miss runs from the
+crossbar's bus registers into the tiles' slot registers, which the
+hierarchical sign-off times through the tile's Liberty view and passes.
+The views of section 7 are those of tvm_top_route_11 and will be written
+again from the database that closes these items.

@@ -101,6 +101,13 @@ tvm_top_route_10 (place)    placement  72.1      0           n/a        0       
 tvm_top_route_10 (CTS)      CTS        -25.1     -211        10.0       n/a       n/a    n/a
 tvm_top_route_10 (GRT)      GRT        -36.0     -143        -33.1      0         n/a    83123
 tvm_top_route_10 (route)    9 iter.    -50.0     -423        -24.8      n/a       0      n/a
+tvm_top_route_11 (place)    placement  72.1      0           n/a        0         n/a    81934
+tvm_top_route_11 (CTS)      CTS        -20.9     -163        10.0       n/a       n/a    83040
+tvm_top_route_11 (GRT)      GRT        -6.5      -13         -28.7      0         n/a    83108
+tvm_top_route_11 (route)    8 iter.    -42.6     -1,278      -71.3      n/a       0      n/a
+tvm_top_route_11 (trim)     ECO        -54.0     -1,982      -28.0      n/a       0      n/a
+tvm_top_route_11 (repair)   ECO        -37.3     -74         -4.9       n/a       0      n/a
+tvm_top_route_11 (third)    GDS        -14.6     -16         5.8        n/a       0      83219
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -154,3 +161,7 @@ now use 0.25 on M2 to M4 (commit 8a6be34), and the GRT row is the full
 global route after repair (commit 8bb6726).
 tvm_top_route_10.rst is the same flow on the RTL with the dispatch
 select register (change 7 of doc/rtl_changes.rst).
+tvm_top_route_11.rst is the committed RTL of change 7 from synthesis, with
+small clock gates driving their registers directly (commit de4bba4) and a
+third ECO pass, which repairs on the second pass's extracted route
+(commit b1cbc01, row third).
