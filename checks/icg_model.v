@@ -3,9 +3,10 @@
 // ==============================================================
 
 // The Liberty files give no function for GCLK, so the check harnesses
-// take these models in place of the kit cells.
+// take these models in place of the kit cells. Every drive strength
+// shares one latch and AND.
 
-module ICGx1_ASAP7_75t_L (
+module icg_latch_and (
   input  CLK,
   input  ENA,
   input  SE,
@@ -22,36 +23,14 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-module ICGx2_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-
+module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
 
-module ICGx3_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
+module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
 
-  reg enable_latch;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-
+module ICGx3_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
