@@ -467,8 +467,10 @@ ps and -3,173 ps before). The dispatch path no longer appears among the
 worst paths.
 
 Change 8 adds 12 x 5 = 60 flops to the drain, without reset or enable,
-and no logic. The top was not synthesized, placed or timed with change
-8.
+and no logic. Synthesis of the top with it (the flow's synthesis stage
+of commit f60cf86, outside the build folder) gives 10,846 flops against
+10,786 before, and 52,694 cells. The top was not placed or timed with
+change 8.
 
 5 Verification
 ==============
