@@ -349,7 +349,7 @@ plain SDC, an error, an object not found, a warning other than those
 named above, a port without a Liberty pin, a loaded net without
 parasitics or an unclocked register. The slack that the views give is
 listed below next to the sign-off's, in ps, for the sets of run
-tvm_top_eco_01 (14 tiles) and run tvm_tile_route_03 (the sign-off
+tvm_top_route_11 (12 tiles) and run tvm_tile_route_03 (the sign-off
 columns are the reports that ``make reports`` writes from each routed
 database, ``runs/reports_tvm_top.rst`` and ``runs/reports_tvm_tile.rst``).
 
@@ -357,12 +357,12 @@ database, ``runs/reports_tvm_top.rst`` and ``runs/reports_tvm_tile.rst``).
 Level     Mode   Corner  Setup      Setup,     Hold       Hold,
                          (views)    sign-off   (views)    sign-off
 ========  =====  ======  =========  =========  =========  =========
-tvm_top   func   SS      -45.7      -45.7      12.1       12.1
-tvm_top   func   TT      102.1      105.7      13.6       8.2
-tvm_top   func   FF      143.9      151.1      5.3        1.1
-tvm_top   shift  SS      1390.1     1390.1     12.1       12.1
-tvm_top   shift  TT      1560.7     1560.7     13.6       8.2
-tvm_top   shift  FF      1652.5     1652.5     5.3        1.1
+tvm_top   func   SS      -14.6      -14.6      16.6       16.6
+tvm_top   func   TT      116.9      117.3      8.3        7.6
+tvm_top   func   FF      162.4      163.5      2.6        1.3
+tvm_top   shift  SS      1488.0     1488.0     16.6       16.6
+tvm_top   shift  TT      1631.6     1631.6     8.3        7.6
+tvm_top   shift  FF      1703.7     1703.7     2.6        1.3
 tvm_tile  func   SS      2.2        2.2        22.9       22.9
 tvm_tile  func   TT      237.7      237.7      12.2       12.2
 tvm_tile  func   FF      354.1      354.1      6.2        6.2
@@ -375,9 +375,9 @@ The SDC can name one reference pin for each budget, and the register chosen
 is the one nearest the mean arrival at SS. At TT and FF the budgets
 therefore count from that register's arrival, which lies a few ps from those
 corners' mean, and the port paths read apart from sign-off, which finds
-the mean at each corner: up to 2.2 ps on the sets of the first pass, and
-up to 7.2 ps (setup at FF) and 5.4 ps (hold at TT) on these, where that
-cause has not been traced path by path. Because the top's views read the tiles
+the mean at each corner: up to 1.1 ps of setup (func FF) and 1.3 ps of
+hold (func FF) on these sets, against up to 7.2 ps on those of the
+14-tile top, where that cause has not been traced path by path. Because the top's views read the tiles
 through their Liberty, as sign-off does, neither figure includes paths
 inside a tile. Flat timing across both levels is given by ``make
 check-flat-timing`` (section 8).
