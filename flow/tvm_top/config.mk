@@ -205,6 +205,10 @@ export ECO_SETUP_REPAIR_TNS    = 100
 # Slew margin of the repair pass's electrical repair, in percent of
 # 320 ps, for the nets it makes, which carry no wire until routed
 export ECO_SLEW_MARGIN         = 10
+# Rounds of driver sizing on the extracted slews after repair_design
+# (eco_procs.tcl size_slow_drivers); a trial on tvm_top_route_11's
+# third pass needed three.
+export ECO_SLEW_ROUNDS         = 4
 
 # ==============================================================
 # Fill

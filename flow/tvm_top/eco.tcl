@@ -231,12 +231,19 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # within its 20% margin: 56 pins on tvm_top_route_10, 39 at the
 # sign-off of tvm_top_route_09 (worst 372.9 ps). They are repaired
 # here on the extracted parasitics, before setup, with the same
-# release of scan_en as in the earlier stages.
+# release of scan_en as in the earlier stages. repair_design itself
+# reads no wire in this pass (EST-0027), so size_slow_drivers then
+# sizes the drivers of the pins that the extraction shows over the
+# target: on tvm_top_route_11 the output buffers of tile scan chains,
+# five of them over 320 ps at sign-off.
 
 if {$eco_pass eq "repair"} {
     set_max_transition 320 [current_design]
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+    set slew_target [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+    set slew_sized  [size_slow_drivers $slew_target $::env(ECO_SLEW_ROUNDS)]
+    puts [format "eco: slew sizing sized %d drivers" $slew_sized]
     set_case_analysis 0 [get_ports scan_en]
     set electrical [timing_figures]
     puts [format "eco: electrical repair leaves %d slew violations" [dict get $electrical slew_violations]]

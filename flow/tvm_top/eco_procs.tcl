@@ -45,3 +45,100 @@ proc write_summary {file before repaired after counts} {
     }
     close $summary
 }
+
+# ==============================================================
+# Drivers of slow pins
+# ==============================================================
+# repair_design finds no wire in a repair pass (EST-0027: with no
+# estimator source it falls back to wire-load models), so the pins
+# that the extraction shows over the slew target are sized here. The
+# driver of each such pin takes the next stronger cell of its family
+# and threshold, round by round, until every pin meets the target or
+# its driver has no stronger cell. On tvm_top_route_11 these were the
+# output buffers of tile scan chains, which drive the M7 wire across
+# their tile and the port's load.
+
+# The next stronger cell of an ASAP7 master's family and threshold
+# (<function>x<drive>[f]_ASAP7_75t_<threshold>), or "" at the top of
+# the family. A dont-use cell is never chosen.
+proc stronger_master {name} {
+    global stronger_cache
+    if {[info exists stronger_cache($name)]} {
+        return $stronger_cache($name)
+    }
+    set pattern {^(.+)x([0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_([A-Z]+)$}
+    set choice ""
+    if {[regexp $pattern $name -> base drive fast vt]} {
+        set own [expr {[string map {p .} $drive] + ($fast eq "f" ? 0.1 : 0.0)}]
+        set best ""
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set other [$master getName]
+                if {![regexp $pattern $other -> obase odrive ofast ovt]} continue
+                if {$obase ne $base || $ovt ne $vt} continue
+                set dont_use 0
+                foreach rule $::env(DONT_USE_CELLS) {
+                    if {[string match $rule $other]} { set dont_use 1 }
+                }
+                if {$dont_use || [get_lib_cells -quiet */$other] eq ""} continue
+                set value [expr {[string map {p .} $odrive] + ($ofast eq "f" ? 0.1 : 0.0)}]
+                if {$value > $own && ($best eq "" || $value < $best)} {
+                    set best   $value
+                    set choice $other
+                }
+            }
+        }
+    }
+    set stronger_cache($name) $choice
+    return $choice
+}
+
+# Instance pins whose worst slew over the loaded corners exceeds
+# target_ps, as a list of {pin slew driver}. The sign-off reads the
+# slew of instance pins, and OpenSTA gives no slew property of a port.
+proc slow_pins {target_ps} {
+    set slow {}
+    foreach pin [get_pins -quiet */*] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $target_ps} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set driver [expr {$driver eq "" ? "" : [get_full_name [lindex $driver 0]]}]
+        lappend slow [list [get_full_name $pin] $slew $driver]
+    }
+    return $slow
+}
+
+# Sizes the drivers of slow pins; returns the number of cells sized.
+# A pin whose driver is a tile or a top-level input port cannot be
+# sized here and is reported.
+proc size_slow_drivers {target_ps rounds} {
+    set sized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set slow [slow_pins $target_ps]
+        puts [format "eco: slew sizing round %d: %d pins over %.0f ps" $round [llength $slow] $target_ps]
+        if {[llength $slow] == 0} break
+        set drivers [dict create]
+        foreach entry $slow {
+            lassign $entry pin slew driver
+            dict set drivers $driver [expr {[dict exists $drivers $driver] ? max($slew, [dict get $drivers $driver]) : $slew}]
+        }
+        set changed 0
+        dict for {driver slew} $drivers {
+            set inst [expr {$driver eq "" ? "" : [get_cells -quiet -of_objects [get_pins -quiet $driver]]}]
+            set master [expr {$inst eq "" ? "" : [get_property $inst ref_name]}]
+            set next   [expr {$master eq "" ? "" : [stronger_master $master]}]
+            if {$next eq ""} {
+                puts [format "eco: slew sizing: %s (%s) %.1f ps has no stronger cell" $driver $master $slew]
+                continue
+            }
+            replace_cell $inst [lindex [get_lib_cells */$next] 0]
+            puts [format "eco: slew sizing: %s %s -> %s (%.1f ps)" [get_full_name $inst] $master $next $slew]
+            incr changed
+        }
+        incr sized $changed
+        if {$changed == 0} break
+    }
+    return $sized
+}
