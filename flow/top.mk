@@ -67,10 +67,11 @@ $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/route_start.hash,$(TOP_DIR)/rou
 $(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl eco_procs.tcl eco_route.tcl eco_check.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
 $(eval $(call top_stamp_rule,eco2,$(TOP_STAMPS)/eco.hash,$(TOP_DIR)/eco.tcl,))
 $(eval $(call top_stamp_rule,eco3,$(TOP_STAMPS)/eco2.hash,$(TOP_DIR)/eco.tcl,))
-$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco3.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
+$(eval $(call top_stamp_rule,eco4,$(TOP_STAMPS)/eco3.hash,$(TOP_DIR)/eco.tcl,))
+$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco4.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
-.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final top-bumps ci-top-early
+.PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-bumps ci-top-early
 
 # ==============================================================
 # Synthesis
@@ -166,10 +167,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash | $(TOP_RESULTS)/5_1_grt.od
 # Each ECO pass is a repair session (eco.tcl), route sessions
 # (eco_route.tcl) and a check session (eco_check.tcl). A route
 # session that meets DRT-1231 writes its database and asks for a new
-# session, up to four in all.
+# session, up to four in all. The fourth argument sets variables of
+# the repair session alone.
 define top_eco_pass
 	rm -f $(TOP_RESULTS)/$(3).odb $(TOP_RESULTS)/$(3)_work.odb $(TOP_WORK)/reports/asap7/tvm_top/base/$(3)_route_sessions.txt
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_PASS=$(1) ECO_IN=$(2) ECO_OUT=$(3).odb
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_PASS=$(1) ECO_IN=$(2) ECO_OUT=$(3).odb $(4)
 	status=$(TOP_WORK)/reports/asap7/tvm_top/base/$(3)_route_status.txt; \
 	for session in 1 2 3 4; do \
 	  $(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/eco_route.tcl RUN_LOG_NAME_STEM=$(3)_route_$$session ECO_OUT=$(3).odb || exit 1; \
@@ -205,9 +207,19 @@ top-eco3: $(TOP_RESULTS)/5_5_eco.odb
 $(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco3.hash | $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_eco_pass,repair,5_4_eco.odb,5_5_eco)
 
+# A fourth pass repairs the third pass's extracted route with a setup
+# margin of ECO4_SETUP_MARGIN_PS. On tvm_top_route_12 the third pass's
+# repair estimated +0.9 ps and its route read -0.7 ps on one endpoint;
+# the margin covers that difference on the few nets the pass touches.
+ECO4_SETUP_MARGIN_PS ?= 5
+top-eco4: $(TOP_RESULTS)/5_6_eco.odb
+
+$(TOP_RESULTS)/5_6_eco.odb: $(TOP_STAMPS)/eco4.hash | $(TOP_RESULTS)/5_5_eco.odb
+	$(call top_eco_pass,repair,5_5_eco.odb,5_6_eco,SETUP_MARGIN_PS=$(ECO4_SETUP_MARGIN_PS))
+
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_5_eco.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_6_eco.odb
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/final.tcl RUN_LOG_NAME_STEM=6_final
 	test -s $@

@@ -9,7 +9,7 @@ set script_dir [file dirname [info script]]
 
 source $::env(PLATFORM_TCL)
 source $script_dir/corners.tcl
-read_db $results/5_5_eco.odb
+read_db $results/5_6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
