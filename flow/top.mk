@@ -67,7 +67,7 @@ $(eval $(call top_stamp_rule,route,$(TOP_STAMPS)/route_start.hash,$(TOP_DIR)/rou
 $(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)/,eco.tcl eco_procs.tcl eco_route.tcl eco_check.tcl route_steps.tcl clock_balance.tcl clock_trim.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Timing repair|Detailed routing|Post-route ECO))
 $(eval $(call top_stamp_rule,eco2,$(TOP_STAMPS)/eco.hash,$(TOP_DIR)/eco.tcl,))
 $(eval $(call top_stamp_rule,eco3,$(TOP_STAMPS)/eco2.hash,$(TOP_DIR)/eco.tcl,))
-$(eval $(call top_stamp_rule,eco4,$(TOP_STAMPS)/eco3.hash,$(TOP_DIR)/eco.tcl,))
+$(eval $(call top_stamp_rule,eco4,$(TOP_STAMPS)/eco3.hash,$(TOP_DIR)/eco.tcl,Fourth ECO pass))
 $(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco4.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
@@ -207,15 +207,14 @@ top-eco3: $(TOP_RESULTS)/5_5_eco.odb
 $(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco3.hash | $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_eco_pass,repair,5_4_eco.odb,5_5_eco)
 
-# A fourth pass repairs the third pass's extracted route with a setup
-# margin of ECO4_SETUP_MARGIN_PS. On tvm_top_route_12 the third pass's
-# repair estimated +0.9 ps and its route read -0.7 ps on one endpoint;
-# the margin covers that difference on the few nets the pass touches.
-ECO4_SETUP_MARGIN_PS ?= 5
+# A fourth pass repairs the third pass's extracted route with the
+# moves and setup margin of config.mk's section "Fourth ECO pass".
+top_config_value = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 top-eco4: $(TOP_RESULTS)/5_6_eco.odb
 
 $(TOP_RESULTS)/5_6_eco.odb: $(TOP_STAMPS)/eco4.hash | $(TOP_RESULTS)/5_5_eco.odb
-	$(call top_eco_pass,repair,5_5_eco.odb,5_6_eco,SETUP_MARGIN_PS=$(ECO4_SETUP_MARGIN_PS))
+	$(call top_eco_pass,repair,5_5_eco.odb,5_6_eco,SETUP_MARGIN_PS=$(call top_config_value,ECO4_SETUP_MARGIN_PS) \
+	  ECO_SETUP_MOVES='$(call top_config_value,ECO4_SETUP_MOVES)')
 
 top-final: $(TOP_RESULTS)/6_final.gds
 

@@ -211,6 +211,19 @@ export ECO_SLEW_MARGIN         = 10
 export ECO_SLEW_ROUNDS         = 4
 
 # ==============================================================
+# Fourth ECO pass
+# ==============================================================
+# The fourth repair pass swaps thresholds only, which keeps every
+# routed net, so that its estimate is what its route reads, with a
+# setup margin. On tvm_top_route_12 the third pass's estimate of
+# +0.9 ps read -0.7 ps routed, and a fourth pass with sizing and a
+# 5 ps margin estimated +4.8 ps and read -0.7 ps again: the sized
+# cells' nets were routed anew. The path launches 109 ps late
+# (u_intake.order_tile[12] to u_intake.room_eligible[1]).
+export ECO4_SETUP_MARGIN_PS    = 5
+export ECO4_SETUP_MOVES        = vt_swap
+
+# ==============================================================
 # Fill
 # ==============================================================
 
