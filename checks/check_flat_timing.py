@@ -105,7 +105,11 @@ def check(arguments):
 
     # The skew check reads these to tell a stale report from a fresh one
     os.makedirs(arguments.reports, exist_ok=True)
+    # The database is listed too: its netlist and SPEF are written here
+    # once, and a later database must not pass with the old ones.
     inputs = [top_netlist, *(corner_file(top_spef, corner) for corner in arguments.corners), *(sdc for _, sdc in modes)]
+    if arguments.top_db:
+        inputs.insert(0, require_file(arguments.top_db))
     if arguments.num_tiles:
         inputs += [arguments.tile_netlist, *(corner_file(arguments.tile_spef, corner) for corner in arguments.corners)]
     with open(os.path.join(arguments.reports, "inputs.txt"), "w") as handle:
