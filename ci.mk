@@ -16,6 +16,7 @@ ci: ci-model ci-cases
 # --------------------------------------------------------------
 ci-model:
 	python3 -m unittest discover -s model
+	python3 -m unittest discover -s flow/scripts -p 'test_*.py'
 	python3 model/tvm_model.py
 
 # The committed cases must be exactly what the generator writes.

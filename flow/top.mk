@@ -55,8 +55,8 @@ endef
 
 TOP_DIR := $(TOP_ROOT)/flow/tvm_top
 $(eval $(call top_stamp_rule,synth,,$(TOP_RTL) $(TOP_DIR)/synth.tcl $(TOP_SDC),Design|Synthesis))
-$(eval $(call top_stamp_rule,floorplan,$(TOP_STAMPS)/synth.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(TOP_SDC),Floorplan|Scan))
-$(eval $(call top_stamp_rule,place,$(TOP_STAMPS)/floorplan.hash,$(addprefix $(TOP_DIR)/,place.tcl scan_stitch.tcl layer_rc.tcl) $(TOP_SDC),Placement|Scan))
+$(eval $(call top_stamp_rule,floorplan,$(TOP_STAMPS)/synth.hash $(TOP_VIEWS)/tvm_tile.lef $(TOP_VIEWS)/tvm_tile_SS.lib,$(addprefix $(TOP_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(TOP_SDC),Floorplan|Scan))
+$(eval $(call top_stamp_rule,place,$(TOP_STAMPS)/floorplan.hash $(TOP_VIEWS)/tvm_tile_SS.lib,$(addprefix $(TOP_DIR)/,place.tcl scan_stitch.tcl layer_rc.tcl) $(TOP_SDC),Placement|Scan))
 $(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,cts.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC) $(addprefix $(TOP_VIEWS)/tvm_tile_,SS.lib FF.lib clock_SS.txt),Clock tree|Timing repair))
 $(eval $(call top_stamp_rule,grt,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,grt.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC) $(TOP_VIEWS)/tvm_tile_clock_SS.txt,Clock tree|Routing))
 $(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP_DIR)/,grt_repair.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Routing|Timing repair|Repair at global route))

@@ -124,3 +124,12 @@ export DETAILED_ROUTE_END_ITER = 40
 export FILL_CELLS          = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export VIEW_CORNERS        = SS TT FF
+# Input checks of the views (write_views.tcl, view_checks.py). Setup
+# is measured at the slowest edge that the top may give a data input,
+# 10% of the clock period, which the view sets as each data input's
+# max_transition for the top's repair (tile data inputs of
+# tvm_top_route_11 read 0 to 290 ps at SS, half of them over 100 ps).
+# The clk pin takes the slew of the top's clock taps (37.0 to 56.6 ps
+# at SS on tvm_top_route_11).
+export VIEW_INPUT_SLEW_PS  = 100
+export VIEW_CLOCK_SLEW_PS  = 50

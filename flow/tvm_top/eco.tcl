@@ -242,7 +242,9 @@ if {$eco_pass eq "repair"} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
     set slew_target [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
-    set slew_sized  [size_slow_drivers $slew_target $::env(ECO_SLEW_ROUNDS)]
+    set tile_limit  [tile_input_slew_limit]
+    set tile_target [expr {$tile_limit eq "" ? $slew_target : $tile_limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+    set slew_sized  [size_slow_drivers $slew_target $tile_target $::env(ECO_SLEW_ROUNDS)]
     puts [format "eco: slew sizing sized %d drivers" $slew_sized]
     set_case_analysis 0 [get_ports scan_en]
     set electrical [timing_figures]

@@ -93,19 +93,42 @@ proc stronger_master {name} {
     return $choice
 }
 
+# The max_transition that the tile's view gives its data inputs
+# (view_checks.py), in ps, or "" for a view without one
+proc tile_input_slew_limit {} {
+    set lib  [open $::env(TOP_TILE_LIB)]
+    set text [read $lib]
+    close $lib
+    if {[regexp {max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+        return $limit
+    }
+    return ""
+}
+
 # Instance pins whose worst slew over the loaded corners exceeds
-# target_ps, as a list of {pin slew driver}. The sign-off reads the
-# slew of instance pins, and OpenSTA gives no slew property of a port.
-proc slow_pins {target_ps} {
+# target_ps, or tile_target_ps on a tile's data input, as a list of
+# {pin slew driver}. The sign-off reads the slew of instance pins,
+# and OpenSTA gives no slew property of a port.
+proc slow_pins {target_ps tile_target_ps} {
+    set tile_inputs [dict create]
+    foreach tile [get_cells -quiet -filter "ref_name == tvm_tile" *] {
+        foreach pin [get_pins -quiet -of_objects $tile -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ne "clk"} {
+                dict set tile_inputs [get_full_name $pin] 1
+            }
+        }
+    }
     set slow {}
     foreach pin [get_pins -quiet */*] {
         set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $target_ps} continue
+        set name [get_full_name $pin]
+        set target [expr {[dict exists $tile_inputs $name] ? $tile_target_ps : $target_ps}]
+        if {$slew eq "" || $slew <= $target} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         set driver [expr {$driver eq "" ? "" : [get_full_name [lindex $driver 0]]}]
-        lappend slow [list [get_full_name $pin] $slew $driver]
+        lappend slow [list $name $slew $driver]
     }
     return $slow
 }
@@ -113,11 +136,12 @@ proc slow_pins {target_ps} {
 # Sizes the drivers of slow pins; returns the number of cells sized.
 # A pin whose driver is a tile or a top-level input port cannot be
 # sized here and is reported.
-proc size_slow_drivers {target_ps rounds} {
+proc size_slow_drivers {target_ps tile_target_ps rounds} {
     set sized 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set slow [slow_pins $target_ps]
-        puts [format "eco: slew sizing round %d: %d pins over %.0f ps" $round [llength $slow] $target_ps]
+        set slow [slow_pins $target_ps $tile_target_ps]
+        puts [format "eco: slew sizing round %d: %d pins over %.0f ps (tile inputs %.0f ps)" \
+            $round [llength $slow] $target_ps $tile_target_ps]
         if {[llength $slow] == 0} break
         set drivers [dict create]
         foreach entry $slow {
