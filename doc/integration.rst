@@ -320,9 +320,17 @@ manifest.txt      Commit, source database and SHA-256 of each file
 ================  ============================================================
 
 The Liberty views are written by OpenSTA's write_timing_model, one corner
-per session, in the functional mode with scan_en at 0. Their arcs are
-nominal, with no derate, and the chip applies its on-chip variation. No
-driving cell on the clock pin is counted into them. Because ASAP7 has one
+per session, in the functional mode with scan_en at 0. Their delay arcs
+are nominal, with no derate, and the chip applies its on-chip variation
+to them. A chip's derates do not apply to checks, so the tile's setup
+and hold arcs are measured again on the tile's own paths with its
+derates (0.95 early, 1.05 late) and written into the view
+(``flow/scripts/view_checks.py``): setup at a 100 ps edge on the data
+input, hold at an ideal edge, both with a 50 ps edge on clk. Each data
+input of the tile's view carries max_transition 100 ps, which the chip
+must meet at the pin; a slower edge makes the tile's input path slower
+than its setup arc says. No driving cell on the clock pin is counted
+into the views. Because ASAP7 has one
 set of extraction rules, the three SPEF files carry the same parasitics
 and differ only in their date. The tile's set also holds its
 clock insertion reports (``tvm_tile_clock_C.txt``).
