@@ -26,7 +26,7 @@ The outline, pin positions, supply straps, bumps and scan ports below are
 those of the 12-tile floorplan (trial A6, run record tvm_top_place_06).
 The layout figures of the top (insertion delay, skew, IR drop, power,
 slack and chain lengths) are those of the routed 12-tile top of run
-tvm_top_route_11, unless a table names the 14-tile top, 809.784 x
+tvm_top_route_12 (RTL of change 8), unless a table names the 14-tile top, 809.784 x
 172.530 um, of runs tvm_top_final_01 and tvm_top_eco_01. The tile's figures come from its own runs
 (tvm_tile_route_02 c and tvm_tile_route_03), which the change of tile
 count does not affect. The top is not signed off, and the items that
@@ -98,16 +98,16 @@ pclk   10 ns           10 ns          30 ps / 8 ps
 The block contains a clock tree from each clock pin. The insertion delay
 from each pin to the mean arrival at the block's registers, and the skew
 seen at the registers behind the ports, are given below for the 12-tile
-top (sign-off run of tvm_top_route_11, routed and extracted).
+top (sign-off run of tvm_top_route_12, routed and extracted).
 
 =======================================  ========  ========  ========  ========
 Figure                                   SS        TT        FF        Limit
 =======================================  ========  ========  ========  ========
-clk pin to mean register arrival         769.0 ps  603.5 ps  508.4 ps  n/a
-pclk pin to mean register arrival        121.2 ps  91.0 ps   74.2 ps   n/a
-Worst clk port register off the mean     18.2 ps   17.7 ps   21.1 ps   50 ps
-Worst pclk port register off the mean    5.6 ps    4.0 ps    3.0 ps    500 ps
-Core skew, tile and top port registers   65.8 ps   n/a       55.6 ps   100 ps
+clk pin to mean register arrival         792.7 ps  620.6 ps  521.2 ps  n/a
+pclk pin to mean register arrival        141.5 ps  107.9 ps  89.2 ps   n/a
+Worst clk port register off the mean     12.5 ps   13.3 ps   17.7 ps   50 ps
+Worst pclk port register off the mean    13.3 ps   12.4 ps   11.7 ps   500 ps
+Core skew, tile and top port registers   67.9 ps   n/a       59.8 ps   100 ps
 =======================================  ========  ========  ========  ========
 
 The Liberty views include the insertion delay in their arcs. For the
@@ -190,15 +190,15 @@ FF      0.77 V        0 C
 
 The power of the sustained workload (four quads per cycle) and of idle
 (no open window, both clocks running) is given below, at TT, for the
-12-tile top of run tvm_top_route_11 (RTL of change 7).
+12-tile top of run tvm_top_route_12 (RTL of change 8).
 
 =======================================  =========  ===================================
 Figure                                   Power      Source
 =======================================  =========  ===================================
-Sustained, tiles from their own run      58.49 mW   tvm_top_route_11, sign-off power
-Sustained, flat                          87.06 mW   tvm_top_route_11, check-idle-power
-Idle, flat                               11.05 mW   tvm_top_route_11, check-idle-power
-Idle ratio                               12.69%     limit 15%
+Sustained, tiles from their own run      59.22 mW   tvm_top_route_12, sign-off power
+Sustained, flat                          87.79 mW   tvm_top_route_12, check-idle-power
+Idle, flat                               11.42 mW   tvm_top_route_12, check-idle-power
+Idle ratio                               13.01%     limit 15%
 =======================================  =========  ===================================
 
 5.2 Bump plan and IR drop
@@ -238,16 +238,16 @@ as below, because their drops add.
 Share                               Limit      Measured, VDD / VSS   Run
 ==================================  =========  ====================  ============================
 Tile, cells to its M6 straps        0.5%       0.210% (worst rail)   tvm_tile_route_03
-Top, bumps to the tile straps       2.5%       1.274% / 1.841%       tvm_top_route_11, 12 tiles
+Top, bumps to the tile straps       2.5%       1.335% / 1.878%       tvm_top_route_12, 12 tiles
 Chip, above the M9 feed points      none       not analysed          n/a
 ==================================  =========  ====================  ============================
 
-The 12-tile top's worst drop under the sustained workload is 8.92 mV on
-VDD and 12.9 mV on VSS, with 56 and 39 bumps (sign-off run of
-tvm_top_route_11), against 10.8 and 12.7 mV on the 14-tile top with 48
+The 12-tile top's worst drop under the sustained workload is 9.35 mV on
+VDD and 13.1 mV on VSS, with 56 and 39 bumps (sign-off run of
+tvm_top_route_12), against 10.8 and 12.7 mV on the 14-tile top with 48
 bumps on each rail (tvm_top_eco_01). Under review case R2-4 (four
-neighbouring tiles loaded) ``make check-ir-neighbours`` gives 1.913% on
-VDD and 2.456% on VSS on the same database (section 8), and review case
+neighbouring tiles loaded) ``make check-ir-neighbours`` gives 1.914% on
+VDD and 2.457% on VSS on the same database (section 8), and review case
 R3-7 (design review record, section 3) covers the bump plan of the
 12-tile die.
 
@@ -288,8 +288,8 @@ flop has only an inverted output. Each flop of a chain therefore inverts
 the data, and a chain of odd length gives out the complement of what was
 shifted in. All chains of the tile and of the 12-tile top have been
 shifted in simulation by ``make check-scan-shift`` and ``make
-check-scan-shift-top``: 184 of 184 chains and 44,842 flops on the
-12-tile top of run tvm_top_route_11, the longest of 276 flops. Each top
+check-scan-shift-top``: 184 of 184 chains and 44,902 flops on the
+12-tile top of run tvm_top_route_12, the longest of 278 flops. Each top
 chain starts at a buffer beside its first flop. Capture is not a
 signed-off mode, and the block gives no capture SDC.
 
@@ -301,7 +301,7 @@ signed-off mode, and the block gives no capture SDC.
 
 ``make handoff`` collects both levels' views into ``build/handoff/tvm_tile``
 and ``build/handoff/tvm_top``. The top's sets described here were written
-from the 12-tile top of run tvm_top_route_11, which is not signed off.
+from the 12-tile top of run tvm_top_route_12, which is not signed off.
 Each set holds the files below and a
 ``manifest.txt`` with the commit of the checkout, the database that the
 views were written from and the SHA-256 of every file.
@@ -357,20 +357,21 @@ plain SDC, an error, an object not found, a warning other than those
 named above, a port without a Liberty pin, a loaded net without
 parasitics or an unclocked register. The slack that the views give is
 listed below next to the sign-off's, in ps, for the sets of run
-tvm_top_route_11 (12 tiles) and run tvm_tile_route_03 (the sign-off
-columns are the reports that ``make reports`` writes from each routed
-database, ``runs/reports_tvm_top.rst`` and ``runs/reports_tvm_tile.rst``).
+tvm_top_route_12 (12 tiles) and run tvm_tile_route_03. The top's
+sign-off columns are the figures of its sign-off run on commit 42cf185
+(``report.json``), the tile's those of ``make reports`` on its routed
+database (``runs/reports_tvm_tile.rst``).
 
 ========  =====  ======  =========  =========  =========  =========
 Level     Mode   Corner  Setup      Setup,     Hold       Hold,
                          (views)    sign-off   (views)    sign-off
 ========  =====  ======  =========  =========  =========  =========
-tvm_top   func   SS      -14.6      -14.6      16.6       16.6
-tvm_top   func   TT      116.9      117.3      8.3        7.6
-tvm_top   func   FF      162.4      163.5      2.6        1.3
-tvm_top   shift  SS      1488.0     1488.0     16.6       16.6
-tvm_top   shift  TT      1631.6     1631.6     8.3        7.6
-tvm_top   shift  FF      1703.7     1703.7     2.6        1.3
+tvm_top   func   SS      2.2        2.2        15.7       15.7
+tvm_top   func   TT      100.2      100.7      12.4       12.4
+tvm_top   func   FF      153.1      152.2      6.4        5.8
+tvm_top   shift  SS      1493.2     1493.2     15.7       15.7
+tvm_top   shift  TT      1639.4     1639.4     12.4       12.4
+tvm_top   shift  FF      1718.6     1718.6     6.4        5.8
 tvm_tile  func   SS      2.2        2.2        22.9       22.9
 tvm_tile  func   TT      237.7      237.7      12.2       12.2
 tvm_tile  func   FF      354.1      354.1      6.2        6.2
@@ -383,7 +384,7 @@ The SDC can name one reference pin for each budget, and the register chosen
 is the one nearest the mean arrival at SS. At TT and FF the budgets
 therefore count from that register's arrival, which lies a few ps from those
 corners' mean, and the port paths read apart from sign-off, which finds
-the mean at each corner: up to 1.1 ps of setup (func FF) and 1.3 ps of
+the mean at each corner: up to 0.9 ps of setup (func FF) and 0.6 ps of
 hold (func FF) on these sets, against up to 7.2 ps on those of the
 14-tile top, where that cause has not been traced path by path. Because the top's views read the tiles
 through their Liberty, as sign-off does, neither figure includes paths
@@ -395,32 +396,36 @@ check-flat-timing`` (section 8).
 
 The top is not signed off. The items below stay open, each with its
 figure and the run that measured it. The figures are those of the
-sign-off run on the routed 12-tile top of tvm_top_route_11 (flow of
-commit b1cbc01, RTL of change 7) and of the project's checks on the same
-database. Hold, the port buffers, DRC, LVS, clocks (clock-pin slew and
-port skew), power, the grid, routing on M2 to M7, the die-area goal,
-static IR drop under the sustained workload (1.274% VDD, 1.841% VSS),
-core skew (65.8 ps) and the idle-power ratio (12.69%, limit 15%) pass on
+sign-off run on the routed 12-tile top of tvm_top_route_12 (RTL of
+change 8, flow of commit 42cf185) and of the project's checks on the
+same database. Setup and hold at every corner as the sign-off times the
+tiles through their views, data-pin slew, the port buffers, DRC, LVS,
+port skew, power, the grid, routing on M2 to M7, the die-area goal,
+static IR drop under the sustained workload (1.335% VDD, 1.878% VSS),
+core skew (67.9 ps) and the idle-power ratio (13.01%, limit 15%) pass on
 that top. The open items are kept in ``signoff/pending`` while they are
 judged.
 
 =============================  ==================================  ===========  =====================
 Item                           Figure                              Limit        Run
 =============================  ==================================  ===========  =====================
-Setup, func SS                 -14.6 ps on 3 endpoints             0 ps         tvm_top_route_11
-Data pin slew, SS              328.4 ps, 5 pins over               320 ps       tvm_top_route_11
-Flat timing, func SS / FF      setup -47.6 ps, hold -3.1 ps        0 ps         tvm_top_route_11
-IR drop, review case R2-4      1.913% / 2.456%, met by the         2.5%         tvm_top_route_11
-                               project's check only
+Clock-pin slew, TT             61.87 ps on 6 of 10,846 pins        60 ps        tvm_top_route_12
+Flat timing, func SS           setup -58.8 ps (TNS -3,190 ps)      0 ps         tvm_top_route_12
+IR drop, review case R2-4      1.914% / 2.457%,                    2.5%         tvm_top_route_12
+                               met by the project's check only
+Levels                         tile report before RTL change 8     PASS         tvm_top_route_12
 =============================  ==================================  ===========  =====================
 
-Two of the setup misses lie on the drop counts of tile 0 into the first
-drain station's sum, which RTL change 8 registers before the adder
-(drop counts then reach DROP_BLOCKS one edge later). The third, -0.7 ps,
-is a clock-gate enable in the intake. The slew misses are the output
-buffers of five tile scan chains, which drive the M7 wire across their
-tile to the pin and the port's 20 fF. The flat setup miss runs from the
-crossbar's bus registers into the tiles' slot registers, which the
-hierarchical sign-off times through the tile's Liberty view and passes.
-The views of section 7 are those of tvm_top_route_11 and will be written
-again from the database that closes these items.
+The six clock pins are the registers of the ICGx3 ``_89317_``, which
+drives 15 registers of the intake's order list directly, by the rule of
+commit de4bba4 for small gates with late enables. The flat setup miss
+runs from the crossbar's bus registers into the tiles' slot registers,
+which the hierarchical sign-off times through the tile's Liberty view
+and passes: the views of tvm_tile_route_03 give each input check as one
+value without the derates and at an ideal edge, and the top drives some
+tile inputs with slower edges. Views with measured checks and a 100 ps
+limit on each data input are made by commit 622bbb8 (section 7.1 and
+``runs/tvm_top_route_13.rst``); the top on them has been routed but not
+taken through its ECO. The views of section 7 are those of
+tvm_top_route_12 and will be written again from the database that
+closes these items.

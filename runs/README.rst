@@ -108,6 +108,18 @@ tvm_top_route_11 (route)    8 iter.    -42.6     -1,278      -71.3      n/a     
 tvm_top_route_11 (trim)     ECO        -54.0     -1,982      -28.0      n/a       0      n/a
 tvm_top_route_11 (repair)   ECO        -37.3     -74         -4.9       n/a       0      n/a
 tvm_top_route_11 (third)    GDS        -14.6     -16         5.8        n/a       0      83219
+tvm_top_route_12 (place)    placement  76.5      0           n/a        0         n/a    81919
+tvm_top_route_12 (CTS)      CTS        -12.7     -13         8.7        n/a       n/a    83068
+tvm_top_route_12 (GRT)      GRT        -12.8     -18         -11.5      0         n/a    83155
+tvm_top_route_12 (route)    5 iter.    -27.5     -77         -29.2      n/a       0      n/a
+tvm_top_route_12 (trim)     ECO        -50.3     -1,265      -39.1      n/a       0      n/a
+tvm_top_route_12 (repair)   ECO        -17.1     -45         -15.5      n/a       0      n/a
+tvm_top_route_12 (third)    ECO        -0.7      -1          9.9        n/a       0      n/a
+tvm_top_route_12 (fourth)   GDS        4.6       0           8.6        n/a       0      83247
+tvm_top_route_13 (place)    placement  64.4      0           n/a        0         n/a    82119
+tvm_top_route_13 (CTS)      CTS        -24.2     -82         8.6        n/a       n/a    83270
+tvm_top_route_13 (GRT)      GRT        -28.2     -91         -32.9      0         n/a    83327
+tvm_top_route_13 (route)    5 iter.    -44.0     -570        -33.6      n/a       0      n/a
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -165,3 +177,10 @@ tvm_top_route_11.rst is the committed RTL of change 7 from synthesis, with
 small clock gates driving their registers directly (commit de4bba4) and a
 third ECO pass, which repairs on the second pass's extracted route
 (commit b1cbc01, row third).
+tvm_top_route_12.rst is the committed RTL of change 8 from synthesis, with
+the ECO's driver sizing on extracted slews (commit b4e41ca) and a fourth
+ECO pass that swaps thresholds only (commits 9f09103 and 42cf185, row
+fourth).
+tvm_top_route_13.rst is the same RTL on tile views whose input checks
+are measured with the derates at the top's edges (commit 622bbb8); its
+route row is the extracted route before the ECO.

@@ -15,72 +15,72 @@ the spine of a top level (`tvm_top`), two rows of six tiles on a die of
 spine's routing capacity inside the die-area goal (`doc/spec.rst`
 section 4.2, `runs/tvm_top_place_06.rst`).
 
-![tvm_top of 12 tiles after its third ECO pass](runs/tvm_top_route_11.png)
+![tvm_top of 12 tiles after its fourth ECO pass](runs/tvm_top_route_12.png)
 
-The picture is the routed 12-tile top of run tvm_top_route_11 after its
+The picture is the routed 12-tile top of run tvm_top_route_12 after its
 ECO passes. The routed tile, the placed tops, the congestion and marker
 maps and the IR map are in `runs/`.
 
 ## Status
 
-The design is not signed off. The tile is: `signoff run
+The design is not signed off as a whole. The tile is: `signoff run
 signoff/tvm_tile.toml --record` gives SIGNOFF PASS for `tvm_tile` on
-commit ddbdd2b (layout of run tvm_tile_route_03, figures in
-`runs/signoff.csv`). The top's last sign-off run is that of the 12-tile
-top of tvm_top_route_11 (flow of commit b1cbc01, RTL of commit 0ddfdf5,
-sign-off with `--record` on commit bd9020d; `runs/tvm_top_route_11.rst`),
-and it gives SIGNOFF FAIL on two items:
+commit 59cbbca (layout of run tvm_tile_route_03, figures in
+`runs/signoff.csv`), as on commit ddbdd2b before RTL change 8. The top's last sign-off run is that of the 12-tile
+top of tvm_top_route_12 (RTL of change 8, flow of commit 42cf185,
+sign-off with `--record` on the same commit; `runs/tvm_top_route_12.rst`):
+SIGNOFF FAIL, 25 checks passed. Setup (+2.2 ps at SS), hold (+5.8 ps at
+FF) and data-pin slew are met; the slack and electrical checks failed
+only because their pending rows then found nothing to hold, and those
+rows are removed. Two items stay open:
 
-- setup at SS misses by 14.6 ps on 3 of 23,606 endpoints (TNS
-  -15.8 ps), two bits of the first drain station's drop sum fed from
-  tile 0 and one clock-gate enable of the intake (-0.7 ps);
-- five output buffers of tile scan chains (scan_out[92] and four more)
-  exceed the 320 ps slew limit, worst 328.4 ps.
+- clock-pin slew at TT, 61.87 ps on 6 of 10,846 clock pins (limit
+  60 ps), the registers of one clock gate that drives 15 registers
+  directly;
+- the levels check, since the tile's sign-off report of commit ddbdd2b
+  predated RTL change 8. The tile's sign-off on commit 59cbbca gives
+  SIGNOFF PASS again; the top's sign-off has not run since, so the item
+  is judged at the next run.
 
-The other 26 checks pass: lock, size, design, structure, equivalence,
-coverage, bench, RTL, placement, gate-level simulation, mutants, LVS,
-crossings, DRC, parasitics, corners, grid, constraints, exceptions,
-clocks (clock-pin slew 43.3 ps at TT, port skew 18.2 ps at SS), SDC,
-macros, power (58.49 mW on the sustained workload at TT), static IR
-drop (1.274% on VDD and 1.841% on VSS against 2.5%), routing (signals
+The other checks pass: lock, size, design, structure, equivalence,
+coverage, bench, RTL, crossings, gate-level simulation, mutants, LVS,
+placement, power (59.22 mW on the sustained workload at TT), DRC, grid,
+parasitics, corners, macros, constraints, exceptions, SDC, static IR
+drop (1.335% on VDD and 1.878% on VSS against 2.5%), routing (signals
 on M2 to M7, no open or short) and the goals (die area 139,700 um2).
-Hold passes with +1.3 ps at worst. The levels check failed only on its
-pending row, since the tile's report now postdates the RTL, and the row
-is removed, as are those of hold and of the port buffers. The run's
-figures are in `runs/signoff.csv`.
+The run's figures are in `runs/signoff.csv`.
 
-That top was built from the committed RTL from synthesis with the
-committed flow and no command-line setting: its global route after
-repair read -6.5 ps, above the route stage's floor of -30 ps, and the
-detailed route ended without a marker in 37.5 minutes. Its third ECO
-pass ran by the recipe of `flow/top.mk` in a copy of the build folder,
-while a sign-off of the two-pass database had started. The changes of
-this run each answer a miss of tvm_top_route_09 or tvm_top_route_10:
+The sign-off times each tile through the tile's Liberty view, and those
+views are optimistic. The project's flat analysis of the same database
+(`make check-flat-timing`) misses setup at SS by 58.8 ps (TNS
+-3,190 ps) on the crossbar's bus into the tiles' slot registers. The
+views of tvm_tile_route_03 give each input's setup and hold as one
+value written without the timing derates and at an ideal edge, while
+the top applies its derates to the tile's delay arcs but not to checks
+and drives some tile inputs with edges of up to 290 ps: on in_data[108]
+the view's setup is -110.4 ps and the tile's own paths with the derates
+at the top's 192 ps edge give -51.7 ps. Commit 622bbb8 writes the views
+with measured checks and a 100 ps limit on each data input
+(`runs/tvm_top_route_13.rst`): with such a view, the hierarchical slack
+of that path on tvm_top_route_11 is -46.8 ps against -47.6 ps flat. The
+top built on those views (tvm_top_route_13) has routed without a marker
+and was stopped during its second ECO pass at -46.7 ps after the first;
+its closure is the next run. Until then the top's SIGNOFF figures stand
+on views that this report shows to be optimistic by up to 59 ps.
 
-- Small clock gates whose enables arrive late drive their registers
-  directly as ICGx3 (commit de4bba4). The tree builder had put two
-  levels of buffers under the intake's 16-register gates, so the gates
-  took the clock 170 ps ahead of their registers. Setup after
-  global-route repair went from -36.0 ps (TNS -143 ps) to -6.5 ps
-  (TNS -12.7 ps).
-- Each top scan chain starts at a buffer (commit de4bba4), which closes
-  the port-buffer item of scan_in[183].
-- The ECO's repair pass repairs slew on the extracted parasitics, and a
-  third pass repairs again on the second pass's extracted route (commits
-  de4bba4 and b1cbc01). The second pass's estimate of +0.1 ps became
-  -37.3 ps once its buffers were routed; the third pass brought setup to
-  -14.6 ps, hold to +19.4 ps at SS and +5.8 ps at FF, and the slew
-  misses from 12 pins to 5.
-- The testbench switches the design's assertions on at the release of
-  rst_n (commit ddbdd2b). The tile's gate-level runs start from random
-  register states, and the crossbar's wake assertion had failed before
-  the first core reset.
+The changes of tvm_top_route_12 each answer a miss of tvm_top_route_11:
 
-RTL change 8 (commit f60cf86) registers each tile's drop count before
-its station's adder, the cause of the worst setup path left. It is
-verified at RTL (bench, coverage, mutants, latency, four-state and
-root-gate checks) and has not yet been built; the layout figures below
-come from the RTL before it.
+- RTL change 8 (commit f60cf86) registers each tile's drop count before
+  its station's adder; the drop-sum paths of -14.6 ps are gone.
+- Each ECO repair pass sizes the driver of every pin over 288 ps on the
+  extracted parasitics (commit b4e41ca), since repair_design reads no
+  wire there; the five output buffers of tile scan chains over 320 ps
+  are gone, and no pin exceeds 320 ps.
+- A fourth ECO pass swaps thresholds only, with a 5 ps setup margin
+  (commits 9f09103 and 42cf185). The third pass had left -0.7 ps on one
+  endpoint, and a sized fourth pass read -0.7 ps again once its nets
+  were routed; the threshold swaps keep every routed net, and the pass
+  read +4.6 ps as estimated.
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
@@ -89,8 +89,9 @@ a reason from a report, a review or a failing test, and
 Each figure below names the run and commit that made it. Figures of the
 top marked "14 tiles" are from the top before the change to 12 tiles.
 Rows marked open are in `signoff/pending` or in the list that follows.
-Run tvm_top_route_11 is on flow commit b1cbc01 and RTL commit 0ddfdf5;
-its checks ran on commit bd9020d, which holds the same flow and RTL.
+Run tvm_top_route_12 is on RTL commit f60cf86 and flow commit 42cf185;
+its checks ran on commits 42cf185 to 6a9f148, which hold the same flow
+and RTL.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -98,64 +99,65 @@ its checks ran on commit bd9020d, which holds the same flow and RTL.
 | Tile, hold at SS / FF | 0 ps | +22.9 / +6.2 ps | tvm_tile_route_03, sign-off on ddbdd2b | met |
 | Tile clock leaf spread | 30 ps share of 100 ps | 26.4 / 17.7 / 15.4 ps at SS / TT / FF | tvm_tile_route_03 (`make check-clock-spread`), bd9020d | met |
 | Tile static IR drop | 0.5% | 0.210% | tvm_tile_route_03, f5db626 | met |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | tvm_tile_route_03, sign-off on ddbdd2b | met |
-| Top, global-route overflow on M2 to M7 (placement and after the tree) | none | 0 edges | tvm_top_route_11, de4bba4 | met |
-| Top, setup at SS, placement with ideal clocks | 1.0 GHz | +72.1 ps | tvm_top_route_11, de4bba4 | met at placement |
-| Top, setup at SS after global-route repair | within 30 ps to route | -6.5 ps, TNS -12.7 ps | tvm_top_route_11, de4bba4 | met |
-| Top, detailed route | 0 markers | 0 markers after 8 passes, 37.5 min on 10 threads | tvm_top_route_11, de4bba4 | met |
-| Top, setup at SS, extracted (sign-off) | 0 ps | -14.6 ps, 3 endpoints, TNS -15.8 ps | tvm_top_route_11, b1cbc01 | open |
-| Top, hold at SS / FF, extracted (sign-off) | 0 ps | met, +1.3 ps at worst | tvm_top_route_11, b1cbc01 | met |
-| Top, flat timing, func SS setup / FF hold | 0 ps | -47.6 ps (TNS -1,500 ps) / -3.1 ps | tvm_top_route_11 (`make check-flat-timing`), bd9020d | open |
-| Top, data-pin slew | 320 ps | 5 pins over at SS, worst 328.4 ps (scan_out buffers) | tvm_top_route_11, b1cbc01 | open |
-| Top, buffers at the ports | every port | met | tvm_top_route_11, b1cbc01 | met |
-| Top, signal layers | M2 to M7 | met, no open or short | tvm_top_route_11, b1cbc01 | met |
-| Top die area goal | 139,712 um2 | 139,700 um2 | tvm_top_route_11, b1cbc01 | met |
-| Top, DRC | no violations | no judged marker | tvm_top_route_11, b1cbc01 | met |
-| Top, LVS (metal and vias traced to the cells' pins) | no short or open | met | tvm_top_route_11, b1cbc01 | met |
-| Top, clock-pin slew at TT and port skew | 60 ps; sign-off clock window | 43.3 ps at TT; 18.2 ps at SS (limit 50 ps) | tvm_top_route_11, b1cbc01 | met |
-| Core skew, tile and top registers | 100 ps | 65.8 ps SS, 55.6 ps FF | tvm_top_route_11 (`make check-skew`), bd9020d | met |
-| Top static IR drop, sustained workload | 2.5% | 1.274% VDD, 1.841% VSS | tvm_top_route_11, b1cbc01 | met |
-| Top static IR drop, review case R2-4 | 2.5% | 1.913% VDD, 2.456% VSS (sign-off cannot judge the case, `make check-ir-neighbours` stands in) | tvm_top_route_11, check of bd9020d | open (tool) |
-| Idle power ratio | 15% | 12.69% (idle 11.05 mW of 87.06 mW sustained, flat 12-tile top at TT) | tvm_top_route_11 (`make check-idle-power`), bd9020d | met (layout not signed off) |
-| SLVT share, tile / top / overall | 28% | 16.0% / 12.2% / 15.3% | tvm_top_route_11 (`make check-slvt`), bd9020d | met |
+| Tile sign-off | SIGNOFF PASS | PASS | tvm_tile_route_03, sign-off on 59cbbca (and ddbdd2b) | met |
+| Top, global-route overflow on M2 to M7 (placement and after the tree) | none | 0 edges | tvm_top_route_12, 9d76722 | met |
+| Top, setup at SS, placement with ideal clocks | 1.0 GHz | +76.5 ps | tvm_top_route_12, 9d76722 | met at placement |
+| Top, setup at SS after global-route repair | within 30 ps to route | -12.8 ps, TNS -18.3 ps | tvm_top_route_12, 9d76722 | met |
+| Top, detailed route | 0 markers | 0 markers after 5 passes, 36.3 min on 10 threads | tvm_top_route_12, 9d76722 | met |
+| Top, setup at SS, extracted (sign-off, tile views of tvm_tile_route_03) | 0 ps | +2.2 ps | tvm_top_route_12, 42cf185 | met |
+| Top, hold at SS / FF, extracted (sign-off) | 0 ps | +15.7 / +5.8 ps | tvm_top_route_12, 42cf185 | met |
+| Top, flat timing, func SS setup / FF hold | 0 ps | -58.8 ps (TNS -3,190 ps) / +1.7 ps | tvm_top_route_12 (`make check-flat-timing`), 42cf185 | open |
+| Top, data-pin slew | 320 ps | no pin over | tvm_top_route_12, 42cf185 | met |
+| Top, buffers at the ports | every port | met | tvm_top_route_12, 42cf185 | met |
+| Top, signal layers | M2 to M7 | met, no open or short | tvm_top_route_12, 42cf185 | met |
+| Top die area goal | 139,712 um2 | 139,700 um2 | tvm_top_route_12, 42cf185 | met |
+| Top, DRC | no violations | no judged marker | tvm_top_route_12, 42cf185 | met |
+| Top, LVS (metal and vias traced to the cells' pins) | no short or open | met | tvm_top_route_12, 42cf185 | met |
+| Top, clock-pin slew at TT | 60 ps | 61.87 ps, 6 of 10,846 pins over (one directly driving ICGx3) | tvm_top_route_12, 42cf185 | open |
+| Top, port skew | sign-off clock window, 50 ps | 17.7 ps | tvm_top_route_12, 42cf185 | met |
+| Core skew, tile and top registers | 100 ps | 67.9 ps SS, 59.8 ps FF | tvm_top_route_12 (`make check-skew`), ee1819f | met |
+| Top static IR drop, sustained workload | 2.5% | 1.335% VDD, 1.878% VSS | tvm_top_route_12, 42cf185 | met |
+| Top static IR drop, review case R2-4 | 2.5% | 1.914% VDD, 2.457% VSS (sign-off cannot judge the case, `make check-ir-neighbours` stands in) | tvm_top_route_12, check of 6a9f148 | open (tool) |
+| Idle power ratio | 15% | 13.01% (idle 11.42 mW of 87.79 mW sustained, flat 12-tile top at TT) | tvm_top_route_12 (`make check-idle-power`), 42cf185 | met (layout not signed off) |
+| SLVT share, tile / top / overall | 28% | 16.0% / 11.9% / 15.2% | tvm_top_route_12 (`make check-slvt`), 42cf185 | met |
 | Sustained input rate | 4.0 quads/cycle | 4.000 at 12 tiles | bench `workload`, top sign-off on bd9020d | met |
 | Latency, acceptance to set | 16 cycles | 16 (farthest tile), 14 (nearest), 12 tiles | `make check-latency`, bd9020d | met, at the limit |
 | Tile outline | 2:1 at 54% | 2.000, 53.5% at floorplan | `make check-outline`, bd9020d | met |
-| Channels | at most 12 um | 6.048 um | `make check-outline` on tvm_top_route_11, bd9020d | met |
-| Scan chains | 350 flops | 237 (tile); 276 (top, 184 chains of 184 shift, 44,842 flops) | `make check-scan-shift`, `make check-scan-shift-top`, bd9020d | met |
+| Channels | at most 12 um | 6.048 um | `make check-outline` on tvm_top_route_12, 42cf185 | met |
+| Scan chains | 350 flops | 237 (tile, bd9020d); 278 (top, 184 chains of 184 shift, 44,902 flops, tvm_top_route_12, 42cf185) | `make check-scan-shift`, `make check-scan-shift-top` | met |
 | Mutants, top / tile | 85% | 90% (27 of 30, control 20 of 20) / 93% (28 of 30) | top sign-off on bd9020d; tile sign-off on ddbdd2b | met |
 | Coverage, top | 90% lines and branches | 100% / 100% | top sign-off on bd9020d | met |
 | Root gates closed when idle (spec section 6) | within 10 edges | 7 edges, 0 violations in 543 checks | `make check-root-gate`, bd9020d | met |
-| Hand-off views of both levels, read alone in OpenSTA | every mode and corner reads | all 12 sets read; top func SS -14.6 ps, FF hold +2.6 ps | `make handoff check-handoff` on tvm_top_route_11, bd9020d | met |
+| Hand-off views of both levels, read alone in OpenSTA | every mode and corner reads | all 12 sets read; top func SS +2.2 ps, FF hold +6.4 ps | `make handoff check-handoff` on tvm_top_route_12, ee1819f | met |
 
 Closed: the specification and model, the full RTL of both levels (frozen,
 with the recorded changes), the testbench with every review case at any
 tile count, mutants and coverage above their bars, the tile from RTL to a
 signed-off GDS with its hand-off views, the project's own latency,
 four-state, outline, scan-shift, root-gate, skew, SLVT and idle-power
-checks at 12 tiles, and on the routed 12-tile top of tvm_top_route_11
-the route without a marker, hold, the port buffers, DRC, LVS and the
-hand-off views.
+checks at 12 tiles, and on the routed 12-tile top of tvm_top_route_12
+the route without a marker, setup and hold at every corner as the
+sign-off times them through the tile views, data-pin slew, the port
+buffers, DRC, LVS, IR drop and the hand-off views.
 
 Open:
 
-- Setup at SS on the routed top, -14.6 ps on 3 endpoints
-  (tvm_top_route_11). Two are the drop sum of the first drain station,
-  which RTL change 8 answers; the build of that RTL from synthesis is the
-  next run. The third is a clock-gate enable of the intake at -0.7 ps.
-- Five output buffers of tile scan chains exceed 320 ps (worst 328.4 ps
-  at the buffer of scan_out[92]). Each BUFx2 or BUFx3 sits at the
-  spine's edge and drives the M7 wire across its tile to the pin and the
-  port's 20 fF, and neither repair pass resized it.
-- Flat timing (`make check-flat-timing`): func SS setup -47.6 ps on the
-  bus into the tiles' slot registers (u_xbar.bus_tile[0][3] to
-  g_tile[1].u_tile/slot_data[108]), which the hierarchical sign-off
-  with the tile's Liberty view passes, and FF hold -3.1 ps on tile scan
-  inputs.
+- Clock-pin slew at TT: 61.87 ps on 6 of 10,846 clock pins (limit
+  60 ps), worst u_intake.order_slot[75]/CLK. The ICGx3 `_89317_` drives
+  15 registers directly, by the rule of commit de4bba4 for small gates
+  with late enables, and no flow stage reads clock slew at TT. The rule
+  needs a slew bound.
+- Flat timing (`make check-flat-timing`): func SS setup -58.8 ps (TNS
+  -3,190 ps) on the crossbar's bus into the tiles' slot registers. The
+  tile views of tvm_tile_route_03 are optimistic on input checks (section
+  Status above); the views with measured checks (commit 622bbb8) are
+  committed, and the top built on them (tvm_top_route_13) has not been
+  taken through its ECO and sign-off.
 - IR drop under review case R2-4 cannot be judged by sign-off, which
   counts every copy of the tile with one power (a `tool:` row in
   `signoff/pending`). The project's `make check-ir-neighbours` stands in
-  and passes: 1.913% VDD and 2.456% VSS on the routed 12-tile top.
+  and passes: 1.914% VDD and 2.457% VSS on the routed 12-tile top of
+  tvm_top_route_12.
 - The issue queue can refuse one beat when its 16 entries belong to only
   three tiles: 5 of 240 generated sustained streams at 12 tiles lost one
   cycle (the committed case does not), before and after change 7. A
@@ -170,8 +172,9 @@ Open:
   The top's flow from synthesis to the last ECO pass takes about four
   hours, and with the resumable route stage the same command, run again,
   continues where it stopped. Release 1.0 has not been made.
-- Hold inside the tile is thin at FF (+6.2 ps), and the top's hand-off
-  view gives +2.6 ps of hold at FF.
+- The views' clk edge is 50 ps at all three corners; the top's taps at
+  TT and FF were not measured.
+- Hold inside the tile is thin at FF (+6.2 ps).
 - The top's mutant survivors (3 of 30) are equivalent or change only power,
   as `doc/rtl_changes.rst` explains; `make check-root-gate` kills the
   power-only ones on hand-made mutants.
@@ -202,7 +205,9 @@ target (`make tile-synth` to `make tile-views`, `make top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`,
 `top-eco` (the clock trim on the routed database), `top-eco2` (setup,
 hold and slew repair on the trimmed route), `top-eco3` (the same repair
-on the second pass's extracted route) and `top-final`), writes its own
+on the second pass's extracted route), `top-eco4` (threshold swaps
+with a 5 ps setup margin on the third pass's route) and `top-final`),
+writes its own
 database under `build/`, and reruns only when the content of its inputs
 changes. Each ECO pass runs as a repair session, one or more route
 sessions and a check session. `make top-marker-map
