@@ -144,10 +144,11 @@ low times at the pin.
 Reset    Minimum low time                Ports while in reset
 =======  ==============================  ==========================================
 rst_n    48 clk periods, at least        quad_ready and rec_valid are low from the
-         4 pclk plus 8 clk periods       third clk edge after rst_n falls until at
-                                         least the second edge after it rises. APB
-                                         accesses to core registers end with
-                                         PSLVERR, and ID and CONFIG still answer.
+         4 pclk plus 8 clk periods       third or fourth clk edge after rst_n falls
+                                         until at least the second edge after it
+                                         rises. APB accesses to core registers
+                                         end with PSLVERR, and ID and CONFIG
+                                         still answer.
 presetn  4 pclk periods                  The APB slave is idle and an access in
                                          flight is abandoned. The core, its stream
                                          and its records are not affected.

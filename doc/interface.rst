@@ -26,7 +26,9 @@ open at once.
 =================
 
 Port budgets are given in the marker specification, section 7. The
-ports of ``tvm_top`` are listed below, grouped by interface.
+ports of ``tvm_top`` are listed below, grouped by interface. clk and
+pclk may each run at or below their rated frequency, in any phase to
+each other.
 
 ==================  =====  =====  ==========================================
 Port                Width  Dir    Function
@@ -157,9 +159,9 @@ binds object 7 to a tile other than the one that it has just left.
 An open of an object that is already open counts in DROP_DUP_OPEN even
 when all tiles are bound, and does not set the flag. A dropped open does
 not move the pointer. A quad with no coverage is sent to its tile, where it
-sets and drops nothing. Each quad slot that is transferred counts in
-QUAD_COUNT, whether it is dropped or not, and slots whose valid bit is
-clear count nowhere.
+sets and drops nothing. Each slot of kind quad that is transferred
+counts in QUAD_COUNT, whether it is dropped or not, and slots whose valid
+bit is clear count nowhere.
 
 3.4 Issue order and rate
 ------------------------
@@ -167,8 +169,9 @@ clear count nowhere.
 Slots that are sent to tiles wait in a 16-entry issue queue. Each cycle up
 to four entries are issued, to four different tiles, oldest first, and the
 entries of one tile always leave in stream order. A close is held in the
-queue while the previous window of its tile is still draining, and all
-later entries of that tile wait behind it. Entries of other tiles pass it.
+queue until the last record of the previous window of its tile has
+entered the output queue, and all later entries of that tile wait behind
+it. Entries of other tiles pass it.
 
 A beat is looked up when the payload store has room in the column of each
 of its valid slots (7, 7, 8 and 10 entries for slot positions 0 to 3) and
@@ -329,12 +332,15 @@ core is in reset.
 ----------
 
 The register block is an APB3 slave on pclk. Addresses are byte addresses,
-and bits 1:0 of apb_paddr are ignored. Registers marked pclk answer in the
-first access cycle. Registers marked clk are in the core domain, and an
-access to one crosses to clk and back, with apb_pready low meanwhile (about
-2 pclk cycles). A read of an unmapped address returns 0 and a write to one
-has no effect, both with PSLVERR. A write to a read-only register has no
-effect and completes without error.
+and bits 1:0 of apb_paddr are ignored. Registers marked pclk and unmapped
+addresses answer in the first access cycle. Registers marked clk are in
+the core domain, and an access to one crosses to clk and back:
+apb_pready is low for 3 pclk cycles at the rated clocks, or 4 when the
+setup phase directly follows the completion of another access to a clk
+register. A read of an unmapped address returns 0 and a write to one
+has no effect, both with PSLVERR. Bits that the map does not name read
+as 0, and writes to them have no effect. A write to a read-only register
+has no effect and completes without error.
 
 Counters are 32 bits wide, wrap, and are cleared by reset and by
 COUNTER_CLEAR. The register map is given below.
@@ -351,7 +357,7 @@ Offset  Name            Access  Domain  Content
                                         [20:16] issue queue occupancy,
                                         [31:24] tiles with drain work, count
 0x018   FLAGS           W1C     clk     [0] OPEN_NO_TILE
-0x020   QUAD_COUNT      RO      clk     Quad slots transferred
+0x020   QUAD_COUNT      RO      clk     Slots of kind quad transferred
 0x024   RECORD_COUNT    RO      clk     Work records transferred
 0x028   DROP_NOT_OPEN   RO      clk     Quads of windows that are not open
 0x02C   DROP_DUP_OPEN   RO      clk     Opens of windows that are open
@@ -363,13 +369,15 @@ Offset  Name            Access  Domain  Content
 ======  ==============  ======  ======  ==============================================
 
 A new LOD_BIAS value applies to opens looked up after the write has
-completed. Counter values read over APB lag the stream by a few cycles.
+completed. Counter values read over APB lag the stream by a few cycles,
+and longer while a beat waits for room in the issue queue, and, for
+DROP_BLOCKS, while a quad waits behind a held close.
 DROP_BLOCKS counts a block once for each pixel that drops it. STATUS[31:24]
 counts the tiles whose drain job still has records to grant. When a FLAGS
 bit is set by an event in the cycle in which a write clears it, the set
-wins. A read of COUNTER_CLEAR returns 0 without error. A write to a
-read-only clk register still crosses to the core, and it therefore ends
-with PSLVERR while the core is in reset.
+wins. Outside a core reset, a read of COUNTER_CLEAR returns 0 without
+error. A write to a read-only clk register still crosses to the core, and
+it therefore ends with PSLVERR while the core is in reset.
 
 8.2 Core reset and APB
 ----------------------
@@ -395,10 +403,10 @@ Reset    Effect
 rst_n    All windows are closed without records, both banks of each tile
          are cleared, the queues are emptied, the counters, FLAGS and
          LOD_BIAS are cleared and the round-robin pointer is 0. quad_ready
-         and rec_valid are low from the third clk edge after rst_n falls
-         until at least the second edge after it rises. APB accesses to clk
-         registers end with PSLVERR as in section 8.2, and ID and CONFIG
-         still answer.
+         and rec_valid are low from the third or fourth clk edge after
+         rst_n falls until at least the second edge after it rises. APB
+         accesses to clk registers end with PSLVERR as in section 8.2, and
+         ID and CONFIG still answer.
 presetn  The APB slave returns to idle, and an access in flight is
          abandoned. A write that the core had already performed stays
          done in full. The core, its stream and its records are not
@@ -418,21 +426,21 @@ high.
 The outcome wherever requests can meet on one address or resource is
 listed below.
 
-==========================================  ===================================
-Case                                        Outcome
-==========================================  ===================================
-Sets to one word in one cycle               Merged by OR
-Two quads of one tile                       Taken in stream order, one per
-                                            cycle. The bank content is the OR
-Commands among quads in one beat            Stream order, as in section 3.3
-Open with every tile bound                  Dropped and counted, flag set
-Close on a tile whose last window drains    Held in the issue queue with the
-                                            later entries of its tile
-Records of different tiles                  Order free between tiles, in
-                                            order within a tile
-Drain read and sets on one tile             Different banks, no interaction
-APB access during a core reset              PSLVERR
-LOD_BIAS write and an open in flight        The open takes the old or the
-                                            new value, as the order is free
-COUNTER_CLEAR and a counted event           The event is lost or counted once
-==========================================  ===================================
+==============================================  ===================================
+Case                                            Outcome
+==============================================  ===================================
+Sets to one word in one cycle                   Merged by OR
+Two quads of one tile                           Taken in stream order, one per
+                                                cycle. The bank content is the OR
+Commands among quads in one beat                Stream order, as in section 3.3
+Open with every tile bound                      Dropped and counted, flag set
+Close on a tile whose last window drains        Held in the issue queue with the
+                                                later entries of its tile
+Records of different tiles                      Order free between tiles, in
+                                                order within a tile
+Drain read and sets on one tile                 Different banks, no interaction
+APB access during a core reset                  PSLVERR
+LOD_BIAS write and an open looked up during it  The open takes the old or the
+                                                new value, as the order is free
+COUNTER_CLEAR and a counted event               The event is lost or counted once
+==============================================  ===================================

@@ -427,8 +427,9 @@ formed for both outcomes ahead of rec_ready, which only selects between
 them. Only the credit count uses a registered copy.
 
 The drain takes its reset from a second ``tvm_reset_sync`` on rst_n at
-the east end rather than from the west synchronizer. rec_valid then falls
-on the third edge after rst_n without a path across the die. The two
+the east end rather than from the west synchronizer, so that no register
+path from the west synchronizer crosses the die. The pin's own wire does
+cross it, and rec_valid can fall one edge after quad_ready. The two
 synchronizers can release one cycle apart, which is harmless because no
 drain job can reach the arbiter within several cycles of the release.
 Their flops carry a keep attribute, because synthesis would otherwise
