@@ -368,7 +368,7 @@ Offset  Name            Access  Domain  Content
 0x040   COUNTER_CLEAR   WO      clk     Writing 1 to bit 0 clears every counter
 ======  ==============  ======  ======  ==============================================
 
-A new LOD_BIAS value applies to opens looked up after the write has
+A new LOD_BIAS value applies to every open accepted after the write has
 completed. Counter values read over APB lag the stream by a few cycles,
 and longer while a beat waits for room in the issue queue, and, for
 DROP_BLOCKS, while a quad waits behind a held close.
@@ -426,21 +426,23 @@ high.
 The outcome wherever requests can meet on one address or resource is
 listed below.
 
-==============================================  ===================================
-Case                                            Outcome
-==============================================  ===================================
-Sets to one word in one cycle                   Merged by OR
-Two quads of one tile                           Taken in stream order, one per
-                                                cycle. The bank content is the OR
-Commands among quads in one beat                Stream order, as in section 3.3
-Open with every tile bound                      Dropped and counted, flag set
-Close on a tile whose last window drains        Held in the issue queue with the
-                                                later entries of its tile
-Records of different tiles                      Order free between tiles, in
-                                                order within a tile
-Drain read and sets on one tile                 Different banks, no interaction
-APB access during a core reset                  PSLVERR
-LOD_BIAS write and an open looked up during it  The open takes the old or the
-                                                new value, as the order is free
-COUNTER_CLEAR and a counted event               The event is lost or counted once
-==============================================  ===================================
+=======================================================  ===================================
+Case                                                     Outcome
+=======================================================  ===================================
+Sets to one word in one cycle                            Merged by OR
+Two quads of one tile                                    Taken in stream order, one per
+                                                         cycle. The bank content is the OR
+Commands among quads in one beat                         Stream order, as in section 3.3
+Open with every tile bound                               Dropped and counted, flag set
+Close on a tile whose last window drains                 Held in the issue queue with the
+                                                         later entries of its tile
+Records of different tiles                               Order free between tiles, in
+                                                         order within a tile
+Drain read and sets on one tile                          Different banks, no interaction
+APB access during a core reset                           PSLVERR
+LOD_BIAS write and an open accepted before it completes  The old value if the open is looked
+                                                         up before the setup phase of the
+                                                         write, otherwise the old or the new
+                                                         value
+COUNTER_CLEAR and a counted event                        The event is lost or counted once
+=======================================================  ===================================
