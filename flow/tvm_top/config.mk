@@ -122,6 +122,18 @@ export CLOCK_GATE_DIRECT_SLACK_PS = 200
 export CLOCK_GATE_DIRECT_REGS     = 16
 export CLOCK_GATE_DIRECT_CELL     = ICGx3_ASAP7_75t_L
 
+# A gate of 17 to 64 registers whose enable has less than 200 ps of
+# slack at placement is cut into direct gates of at most 8 registers
+# each, so that its enable loses no tree's insertion delay. A piece
+# of 8 is about half the direct gate that gives 61.87 ps of clock
+# slew at TT from an ICGx3 on tvm_top_route_12 (15 registers). On the
+# placement of commit e33531e the rule takes one gate, that of the
+# output record register (u_drain.pop, 64 registers, 173.0 ps), whose
+# enable comes from rec_ready; the next gate of 17 to 64 registers
+# has 269.7 ps.
+export CLOCK_GATE_SPLIT_REGS      = 64
+export CLOCK_GATE_SPLIT_PIECE     = 8
+
 # Delay chains of this buffer balance the branches, the tile tree's
 # taps and the two trees' roots (clock_balance.tcl), one buffer for
 # each step of skew. Chains of BUFx12f drew 11.1 of the 19.7 mW of

@@ -128,8 +128,15 @@ proc clock_run {name from to y input} {
 # 44 ps and read -281.9 ps after repair, on quad_data inputs that
 # hold repair had lengthened, so large gates keep their trees. The
 # slacks are read while the gates are still on the clock net.
+#
+# A late gate of more than CLOCK_GATE_DIRECT_REGS registers and at
+# most CLOCK_GATE_SPLIT_REGS is cut into pieces of at most
+# CLOCK_GATE_SPLIT_PIECE registers, each a gate of its own that
+# drives its piece directly, so that its enable (rec_ready's into the
+# output record register) loses no tree's insertion delay.
 estimate_parasitics -placement
 set direct [dict create]
+set split  [dict create]
 foreach iterm [$clk_net getITerms] {
     set gate [$iterm getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -144,9 +151,12 @@ foreach iterm [$clk_net getITerms] {
     }
     if {$registers <= $::env(CLOCK_GATE_DIRECT_REGS)} {
         dict set direct $gate 1
+    } elseif {$registers <= $::env(CLOCK_GATE_SPLIT_REGS)} {
+        dict set direct $gate 1
+        dict set split $gate 1
     }
 }
-puts "cts: [dict size $direct] clock gates with enable slack under $::env(CLOCK_GATE_DIRECT_SLACK_PS) ps drive their registers directly"
+puts "cts: [dict size $direct] clock gates with enable slack under $::env(CLOCK_GATE_DIRECT_SLACK_PS) ps drive their registers directly, [dict size $split] of them in pieces of at most $::env(CLOCK_GATE_SPLIT_PIECE) registers"
 
 # ==============================================================
 # Clock sinks
@@ -239,8 +249,9 @@ foreach gate $gates {
 
     # The largest piece keeps the gate
     set parts {}
+    set limit [expr {[dict exists $split $gate] ? $::env(CLOCK_GATE_SPLIT_PIECE) : $::env(CLOCK_BRANCH_REGS)}]
     dict for {index registers} $pieces {
-        foreach part [bisect $registers $::env(CLOCK_BRANCH_REGS)] {
+        foreach part [bisect $registers $limit] {
             lappend parts [list [llength $part] $index $part]
         }
     }

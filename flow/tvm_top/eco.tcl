@@ -145,6 +145,14 @@ if {$trim_pass} {
     set clock_cap_estimated [clock_wire_capacitance]
 }
 extract_corners $eco_in $results/[file rootname $::env(ECO_IN)].spef
+
+# Port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), and that register is chosen when the
+# constraints are read. They are read again here, with this
+# session's parasitics in place, so that the choice is made on the
+# same delays as the timing that follows.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 if {$trim_pass} {
     set clock_cap_extracted [clock_wire_capacitance]
     if {$clock_cap_estimated <= 0.0} {

@@ -55,6 +55,14 @@ if {$markers eq ""} {
 # ==============================================================
 
 extract_corners $eco_out $results/[file rootname $::env(ECO_OUT)].spef
+
+# Port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), and that register is chosen when the
+# constraints are read. They are read again here, with this
+# session's parasitics in place, so that the choice is made on the
+# same delays as the timing that follows.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set after [timing_figures]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${eco}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > ${eco}_hold.rpt

@@ -85,6 +85,14 @@ foreach corner {SS FF} {
     read_spef -corner $corner $final.spef
 }
 
+# Port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), and that register is chosen when the
+# constraints are read. They are read again here, with this
+# session's parasitics in place, so that the choice is made on the
+# same delays as the timing that follows.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

@@ -30,6 +30,14 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # own, on the guides stored with the balanced database.
 estimate_parasitics -global_routing
 
+# Port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), and that register is chosen when the
+# constraints are read. They are read again here, with this
+# session's parasitics in place, so that the choice is made on the
+# same delays as the timing that follows.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # ==============================================================
 # Repair on global-route parasitics
 # ==============================================================
