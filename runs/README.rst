@@ -120,6 +120,14 @@ tvm_top_route_13 (place)    placement  64.4      0           n/a        0       
 tvm_top_route_13 (CTS)      CTS        -24.2     -82         8.6        n/a       n/a    83270
 tvm_top_route_13 (GRT)      GRT        -28.2     -91         -32.9      0         n/a    83327
 tvm_top_route_13 (route)    5 iter.    -44.0     -570        -33.6      n/a       0      n/a
+tvm_top_route_14 (place)    placement  70.7      0           n/a        0         n/a    82111
+tvm_top_route_14 (CTS)      CTS        -27.5     -216        9.1        n/a       n/a    83268
+tvm_top_route_14 (GRT)      GRT        0.7       0           -8.9       0         n/a    83302
+tvm_top_route_14 (route)    8 iter.    -26.6     -79         -31.3      n/a       0      n/a
+tvm_top_route_14 (trim)     ECO        -35.5     -319        -27.7      n/a       0      n/a
+tvm_top_route_14 (repair)   ECO        -10.5     -41         6.2        n/a       0      n/a
+tvm_top_route_14 (third)    ECO        -6.5      -29         7.0        n/a       0      n/a
+tvm_top_route_14 (fourth)   GDS        2.5       0           9.8        n/a       0      83433
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -184,3 +192,6 @@ fourth).
 tvm_top_route_13.rst is the same RTL on tile views whose input checks
 are measured with the derates at the top's edges (commit 622bbb8); its
 route row is the extracted route before the ECO.
+tvm_top_route_14.rst is the same RTL and views from a clean build, with
+the output record register's clock gate in pieces of 8 and the port
+budgets read on each session's parasitics (commit 2ce9aa1).

@@ -25,16 +25,16 @@ tvm_top,bench_quads_per_cycle,4
 tvm_top,bench_random_quads_per_cycle,4
 tvm_top,bench_sustained_end_ns,2099.5
 tvm_top,bench_sustained_start_ns,100.5
-tvm_top,cell_area_um2,10289.4
+tvm_top,cell_area_um2,10475.5
 tvm_top,core_area_um2,137772
 tvm_top,die_area_um2,139700
 tvm_top,excepted_endpoints,1344
 tvm_top,exceptions,10
-tvm_top,hold_slack_ns,0.00584
+tvm_top,hold_slack_ns,0.009816
 tvm_top,max_delays_ns,11
 tvm_top,period_ns,1
-tvm_top,power_mw,59.2173
-tvm_top,setup_slack_ns,0.002234
+tvm_top,power_mw,44.4717
+tvm_top,setup_slack_ns,0.002425
 tvm_top,synth_cells,52682
-tvm_top,timed_endpoints,48022
-tvm_top,wire_length_um,1.25979e+06
+tvm_top,timed_endpoints,48038
+tvm_top,wire_length_um,1.28232e+06

@@ -15,72 +15,59 @@ the spine of a top level (`tvm_top`), two rows of six tiles on a die of
 spine's routing capacity inside the die-area goal (`doc/spec.rst`
 section 4.2, `runs/tvm_top_place_06.rst`).
 
-![tvm_top of 12 tiles after its fourth ECO pass](runs/tvm_top_route_12.png)
+![tvm_top of 12 tiles after its fourth ECO pass](runs/tvm_top_route_14.png)
 
-The picture is the routed 12-tile top of run tvm_top_route_12 after its
+The picture is the routed 12-tile top of run tvm_top_route_14 after its
 ECO passes. The routed tile, the placed tops, the congestion and marker
 maps and the IR map are in `runs/`.
 
 ## Status
 
 The design is not signed off as a whole. The tile is: `signoff run
-signoff/tvm_tile.toml --record` gives SIGNOFF PASS for `tvm_tile` on
-commit 59cbbca (layout of run tvm_tile_route_03, figures in
-`runs/signoff.csv`), as on commit ddbdd2b before RTL change 8. The top's last sign-off run is that of the 12-tile
-top of tvm_top_route_12 (RTL of change 8, flow of commit 42cf185,
-sign-off with `--record` on the same commit; `runs/tvm_top_route_12.rst`):
-SIGNOFF FAIL, 25 checks passed. Setup (+2.2 ps at SS), hold (+5.8 ps at
-FF) and data-pin slew are met; the slack and electrical checks failed
-only because their pending rows then found nothing to hold, and those
-rows are removed. Two items stay open:
+signoff/tvm_tile.toml` gives SIGNOFF PASS for `tvm_tile` (layout of run
+tvm_tile_route_03 with the views of commit 622bbb8, run on commit
+2ce9aa1; its record in `runs/signoff.csv` is from commit 59cbbca and
+the run matched it). The top's last sign-off run is that of the 12-tile
+top of tvm_top_route_14 (flow of commit 2ce9aa1, sign-off with
+`--record` on the same commit; `runs/tvm_top_route_14.rst`): SIGNOFF
+FAIL, 27 checks passed. Setup (+2.4 ps at SS), hold (+9.8 ps at FF) and
+data-pin slew are met. Two checks did not pass:
 
-- clock-pin slew at TT, 61.87 ps on 6 of 10,846 clock pins (limit
-  60 ps), the registers of one clock gate that drives 15 registers
-  directly;
-- the levels check, since the tile's sign-off report of commit ddbdd2b
-  predated RTL change 8. The tile's sign-off on commit 59cbbca gives
-  SIGNOFF PASS again; the top's sign-off has not run since, so the item
-  is judged at the next run.
+- clocks: clock-pin slew at TT, 64.175 ps on 15 of 10,846 clock pins
+  (limit 60 ps), the registers of the clock gate `_89325_`, which drives
+  15 registers directly (open, in `signoff/pending`);
+- levels: the tile's sign-off ran beside the top's and had not written
+  its report when the top's run started. Run alone afterwards
+  (`--only levels`), the levels check passes.
 
 The other checks pass: lock, size, design, structure, equivalence,
 coverage, bench, RTL, crossings, gate-level simulation, mutants, LVS,
-placement, power (59.22 mW on the sustained workload at TT), DRC, grid,
-parasitics, corners, macros, constraints, exceptions, SDC, static IR
-drop (1.335% on VDD and 1.878% on VSS against 2.5%), routing (signals
-on M2 to M7, no open or short) and the goals (die area 139,700 um2).
-The run's figures are in `runs/signoff.csv`.
+placement, power (44.47 mW on the sustained workload at TT), DRC, grid,
+parasitics, corners, macros, constraints, exceptions, SDC, slack,
+electrical, static IR drop (1.860% worst against 2.5%), routing and the
+goals (die area 139,700 um2). The record check had nothing to compare,
+since the run wrote its figures to `runs/signoff.csv` (cell area
+10,475.5 um2).
 
-The sign-off times each tile through the tile's Liberty view, and those
-views are optimistic. The project's flat analysis of the same database
-(`make check-flat-timing`) misses setup at SS by 58.8 ps (TNS
--3,190 ps) on the crossbar's bus into the tiles' slot registers. The
-views of tvm_tile_route_03 give each input's setup and hold as one
-value written without the timing derates and at an ideal edge, while
-the top applies its derates to the tile's delay arcs but not to checks
-and drives some tile inputs with edges of up to 290 ps: on in_data[108]
-the view's setup is -110.4 ps and the tile's own paths with the derates
-at the top's 192 ps edge give -51.7 ps. Commit 622bbb8 writes the views
-with measured checks and a 100 ps limit on each data input
-(`runs/tvm_top_route_13.rst`): with such a view, the hierarchical slack
-of that path on tvm_top_route_11 is -46.8 ps against -47.6 ps flat. The
-top built on those views (tvm_top_route_13) has routed without a marker
-and was stopped during its second ECO pass at -46.7 ps after the first;
-its closure is the next run. Until then the top's SIGNOFF figures stand
-on views that this report shows to be optimistic by up to 59 ps.
+Run tvm_top_route_14 builds the top on tile views with measured input
+checks (commit 622bbb8, `runs/tvm_top_route_13.rst`), and commit
+2ce9aa1 adds two flow changes:
 
-The changes of tvm_top_route_12 each answer a miss of tvm_top_route_11:
+- The clock gate of the 64 output record registers (`_89275_`, enable
+  from rec_ready) is cut into gates of at most 8 registers that drive
+  their registers directly, by a rule for late gates of 17 to 64
+  registers (config.mk section "Clock tree").
+- Each session after global routing reads the SDC again once its
+  parasitics are loaded, so that the port budgets' reference register
+  (at_mean_arrival) is chosen on the delays that the session times.
 
-- RTL change 8 (commit f60cf86) registers each tile's drop count before
-  its station's adder; the drop-sum paths of -14.6 ps are gone.
-- Each ECO repair pass sizes the driver of every pin over 288 ps on the
-  extracted parasitics (commit b4e41ca), since repair_design reads no
-  wire there; the five output buffers of tile scan chains over 320 ps
-  are gone, and no pin exceeds 320 ps.
-- A fourth ECO pass swaps thresholds only, with a 5 ps setup margin
-  (commits 9f09103 and 42cf185). The third pass had left -0.7 ps on one
-  endpoint, and a sized fourth pass read -0.7 ps again once its nets
-  were routed; the threshold swaps keep every routed net, and the pass
-  read +4.6 ps as estimated.
+The project's flat analysis of the same database (`make
+check-flat-timing`) misses setup at SS by 12.3 ps (TNS -100.8 ps) on
+inputs from rec_ready and quad_valid[3], and hold at FF by 2.7 ps (TNS
+-10.1 ps) from tile 8's drain records into u_drain.return_data[0]. In
+the flat analysis the budgets' reference register is chosen among the
+tiles' registers too, which sign-off leaves out of the mean as macros,
+so the flat input paths count from a later edge.
 
 RTL freeze is declared at commit 4131041. Since then an RTL change needs
 a reason from a report, a review or a failing test, and
@@ -89,34 +76,35 @@ a reason from a report, a review or a failing test, and
 Each figure below names the run and commit that made it. Figures of the
 top marked "14 tiles" are from the top before the change to 12 tiles.
 Rows marked open are in `signoff/pending` or in the list that follows.
-Run tvm_top_route_12 is on RTL commit f60cf86 and flow commit 42cf185;
-its checks ran on commits 42cf185 to 6a9f148, which hold the same flow
-and RTL.
+Run tvm_top_route_14 is on the RTL of change 8 (commit f60cf86) and
+flow commit 2ce9aa1, and its sign-off and checks ran on that commit.
+Rows that name tvm_top_route_12 (flow commit 42cf185, checks on commits
+42cf185 to 6a9f148) were not run again on tvm_top_route_14.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Tile, setup at SS | 1.0 GHz | +2.2 ps, TNS 0 (routed, extracted) | tvm_tile_route_03, sign-off on ddbdd2b | met |
-| Tile, hold at SS / FF | 0 ps | +22.9 / +6.2 ps | tvm_tile_route_03, sign-off on ddbdd2b | met |
+| Tile, setup at SS | 1.0 GHz | +10.8 ps, TNS 0 (routed, extracted) | tvm_tile_route_03, sign-off on 2ce9aa1 | met |
+| Tile, hold at SS / FF | 0 ps | +21.4 / +5.8 ps | tvm_tile_route_03, sign-off on 2ce9aa1 | met |
 | Tile clock leaf spread | 30 ps share of 100 ps | 26.4 / 17.7 / 15.4 ps at SS / TT / FF | tvm_tile_route_03 (`make check-clock-spread`), bd9020d | met |
 | Tile static IR drop | 0.5% | 0.210% | tvm_tile_route_03, f5db626 | met |
-| Tile sign-off | SIGNOFF PASS | PASS | tvm_tile_route_03, sign-off on 59cbbca (and ddbdd2b) | met |
-| Top, global-route overflow on M2 to M7 (placement and after the tree) | none | 0 edges | tvm_top_route_12, 9d76722 | met |
-| Top, setup at SS, placement with ideal clocks | 1.0 GHz | +76.5 ps | tvm_top_route_12, 9d76722 | met at placement |
-| Top, setup at SS after global-route repair | within 30 ps to route | -12.8 ps, TNS -18.3 ps | tvm_top_route_12, 9d76722 | met |
-| Top, detailed route | 0 markers | 0 markers after 5 passes, 36.3 min on 10 threads | tvm_top_route_12, 9d76722 | met |
-| Top, setup at SS, extracted (sign-off, tile views of tvm_tile_route_03) | 0 ps | +2.2 ps | tvm_top_route_12, 42cf185 | met |
-| Top, hold at SS / FF, extracted (sign-off) | 0 ps | +15.7 / +5.8 ps | tvm_top_route_12, 42cf185 | met |
-| Top, flat timing, func SS setup / FF hold | 0 ps | -58.8 ps (TNS -3,190 ps) / +1.7 ps | tvm_top_route_12 (`make check-flat-timing`), 42cf185 | open |
-| Top, data-pin slew | 320 ps | no pin over | tvm_top_route_12, 42cf185 | met |
-| Top, buffers at the ports | every port | met | tvm_top_route_12, 42cf185 | met |
-| Top, signal layers | M2 to M7 | met, no open or short | tvm_top_route_12, 42cf185 | met |
-| Top die area goal | 139,712 um2 | 139,700 um2 | tvm_top_route_12, 42cf185 | met |
-| Top, DRC | no violations | no judged marker | tvm_top_route_12, 42cf185 | met |
-| Top, LVS (metal and vias traced to the cells' pins) | no short or open | met | tvm_top_route_12, 42cf185 | met |
-| Top, clock-pin slew at TT | 60 ps | 61.87 ps, 6 of 10,846 pins over (one directly driving ICGx3) | tvm_top_route_12, 42cf185 | open |
-| Top, port skew | sign-off clock window, 50 ps | 17.7 ps | tvm_top_route_12, 42cf185 | met |
-| Core skew, tile and top registers | 100 ps | 67.9 ps SS, 59.8 ps FF | tvm_top_route_12 (`make check-skew`), ee1819f | met |
-| Top static IR drop, sustained workload | 2.5% | 1.335% VDD, 1.878% VSS | tvm_top_route_12, 42cf185 | met |
+| Tile sign-off | SIGNOFF PASS | PASS | tvm_tile_route_03, sign-off on 2ce9aa1 (and 59cbbca, ddbdd2b) | met |
+| Top, global-route overflow on M2 to M7 (placement and after the tree) | none | 0 edges | tvm_top_route_14, 2ce9aa1 | met |
+| Top, setup at SS, placement with ideal clocks | 1.0 GHz | +70.7 ps | tvm_top_route_14, 2ce9aa1 | met at placement |
+| Top, setup at SS after global-route repair | within 30 ps to route | +0.7 ps, TNS 0 | tvm_top_route_14, 2ce9aa1 | met |
+| Top, detailed route | 0 markers | 0 markers after iteration 8, 32.1 min on 14 threads | tvm_top_route_14, 2ce9aa1 | met |
+| Top, setup at SS, extracted (sign-off, tile views of tvm_tile_route_03 with measured checks) | 0 ps | +2.4 ps | tvm_top_route_14, 2ce9aa1 | met |
+| Top, hold at SS / FF, extracted (sign-off) | 0 ps | +16.3 / +9.8 ps | tvm_top_route_14, 2ce9aa1 | met |
+| Top, flat timing, func SS setup / FF hold | 0 ps | -12.3 ps (TNS -100.8 ps) / -2.7 ps (TNS -10.1 ps) | tvm_top_route_14 (`make check-flat-timing`), 2ce9aa1 | open |
+| Top, data-pin slew | 320 ps | no pin over | tvm_top_route_14, 2ce9aa1 | met |
+| Top, buffers at the ports | every port | met | tvm_top_route_14, 2ce9aa1 | met |
+| Top, signal layers | M2 to M7 | met, no open or short | tvm_top_route_14, 2ce9aa1 | met |
+| Top die area goal | 139,712 um2 | 139,700 um2 | tvm_top_route_14, 2ce9aa1 | met |
+| Top, DRC | no violations | no judged marker | tvm_top_route_14, 2ce9aa1 | met |
+| Top, LVS (metal and vias traced to the cells' pins) | no short or open | met | tvm_top_route_14, 2ce9aa1 | met |
+| Top, clock-pin slew at TT | 60 ps | 64.175 ps, 15 of 10,846 pins over (one directly driving ICGx3) | tvm_top_route_14, 2ce9aa1 | open |
+| Top, port skew | sign-off clock window, 50 ps | 24.0 ps | tvm_top_route_14, 2ce9aa1 | met |
+| Core skew, tile and top registers | 100 ps | 60.1 ps SS, 60.5 ps FF | tvm_top_route_14 (`make check-skew`), 2ce9aa1 | met |
+| Top static IR drop, sustained workload | 2.5% | 1.27% VDD, 1.86% VSS | tvm_top_route_14, 2ce9aa1 | met |
 | Top static IR drop, review case R2-4 | 2.5% | 1.914% VDD, 2.457% VSS (sign-off cannot judge the case, `make check-ir-neighbours` stands in) | tvm_top_route_12, check of 6a9f148 | open (tool) |
 | Idle power ratio | 15% | 13.01% (idle 11.42 mW of 87.79 mW sustained, flat 12-tile top at TT) | tvm_top_route_12 (`make check-idle-power`), 42cf185 | met (layout not signed off) |
 | SLVT share, tile / top / overall | 28% | 16.0% / 11.9% / 15.2% | tvm_top_route_12 (`make check-slvt`), 42cf185 | met |
@@ -135,24 +123,24 @@ with the recorded changes), the testbench with every review case at any
 tile count, mutants and coverage above their bars, the tile from RTL to a
 signed-off GDS with its hand-off views, the project's own latency,
 four-state, outline, scan-shift, root-gate, skew, SLVT and idle-power
-checks at 12 tiles, and on the routed 12-tile top of tvm_top_route_12
+checks at 12 tiles, and on the routed 12-tile top of tvm_top_route_14
 the route without a marker, setup and hold at every corner as the
 sign-off times them through the tile views, data-pin slew, the port
-buffers, DRC, LVS, IR drop and the hand-off views.
+buffers, DRC, LVS and IR drop (the hand-off views were checked on
+tvm_top_route_12).
 
 Open:
 
-- Clock-pin slew at TT: 61.87 ps on 6 of 10,846 clock pins (limit
-  60 ps), worst u_intake.order_slot[75]/CLK. The ICGx3 `_89317_` drives
-  15 registers directly, by the rule of commit de4bba4 for small gates
-  with late enables, and no flow stage reads clock slew at TT. The rule
-  needs a slew bound.
-- Flat timing (`make check-flat-timing`): func SS setup -58.8 ps (TNS
-  -3,190 ps) on the crossbar's bus into the tiles' slot registers. The
-  tile views of tvm_tile_route_03 are optimistic on input checks (section
-  Status above); the views with measured checks (commit 622bbb8) are
-  committed, and the top built on them (tvm_top_route_13) has not been
-  taken through its ECO and sign-off.
+- Clock-pin slew at TT: 64.175 ps on 15 of 10,846 clock pins (limit
+  60 ps) on tvm_top_route_14, worst u_intake.order_slot[38]/CLK. The
+  ICGx3 `_89325_` drives 15 registers directly, by the rule for small
+  gates with late enables, and no flow stage reads clock slew at TT. The
+  rule needs a slew bound.
+- Flat timing (`make check-flat-timing`) on tvm_top_route_14: func SS
+  setup -12.3 ps (TNS -100.8 ps) on inputs from rec_ready and
+  quad_valid[3], whose budgets count from a tile register in the flat
+  analysis, and func FF hold -2.7 ps (TNS -10.1 ps) from tile 8's drain
+  records into u_drain.return_data[0] (section Status above).
 - IR drop under review case R2-4 cannot be judged by sign-off, which
   counts every copy of the tile with one power (a `tool:` row in
   `signoff/pending`). The project's `make check-ir-neighbours` stands in
@@ -174,7 +162,7 @@ Open:
   continues where it stopped. Release 1.0 has not been made.
 - The views' clk edge is 50 ps at all three corners; the top's taps at
   TT and FF were not measured.
-- Hold inside the tile is thin at FF (+6.2 ps).
+- Hold inside the tile is thin at FF (+5.8 ps).
 - The top's mutant survivors (3 of 30) are equivalent or change only power,
   as `doc/rtl_changes.rst` explains; `make check-root-gate` kills the
   power-only ones on hand-made mutants.
