@@ -56,9 +56,8 @@ module tvm_top #(
     .rst_n_out (core_rst_n)
   );
 
-  // The drain at the east end has its own synchronizer on rst_n, because
-  // rec_valid must fall on the third edge and the west one is a die
-  // width away.
+  // The drain at the east end has its own synchronizer on rst_n, so that
+  // no register path from the west synchronizer crosses the die.
   tvm_reset_sync u_east_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
