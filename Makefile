@@ -191,8 +191,16 @@ $(TILE_VIEWS)/views.done: $(TILE_STAMPS)/views.hash | $(TILE_BUILD)/6_final.odb 
 signoff-tile: tile-gds
 	signoff run signoff/tvm_tile.toml -j $(THREADS)
 
+# The top counts each tile with the power of the tile's own run, so
+# it is judged only after that run has passed on the tile GDS that
+# the top places. SIGNOFF_TOP_ARGS takes --record.
+TILE_SIGNOFF_READY = $(PYTHON) checks/check_tile_signoff.py --report build/signoff/tvm_tile/report.json \
+	--tile-gds build/tvm_tile/6_final.gds --top-gds build/tvm_top/views/tvm_tile.gds
+SIGNOFF_TOP_ARGS ?=
+
 signoff-top: top-final
-	signoff run signoff/tvm_top.toml -j $(THREADS)
+	$(TILE_SIGNOFF_READY)
+	signoff run signoff/tvm_top.toml -j $(THREADS) $(SIGNOFF_TOP_ARGS)
 
 # Every level from RTL to GDS with its hand-off views, then both
 # sign-off runs and the project's own checks. The builds must

@@ -147,6 +147,7 @@ CHECK_IR_THREADS   ?= 2
 .PHONY: check-ir-neighbours
 
 check-ir-neighbours:
+	cd $(CHECK_ROOT) && $(TILE_SIGNOFF_READY)
 	cd $(CHECK_ROOT) && $(CHECK_PYTHON) checks/check_ir_neighbours.py --db $(CHECK_TOP_FINAL) \
 	  --build $(CHECK_IR_DIR) --power-build $(CHECK_IR_DIR)/power --threads $(CHECK_IR_THREADS) \
 	  $(if $(CHECK_IR_SOURCES),--sources $(abspath $(CHECK_IR_SOURCES))) \
