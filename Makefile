@@ -87,8 +87,9 @@ FINAL_FILES     := $(TILE_SDC) flow/scripts/tile_libs.tcl flow/scripts/final.tcl
 FINAL_VARS      := FILL_CELLS
 STREAM_FILES    := flow/scripts/stream_gds.py
 VIEWS_FILES     := flow/constraints/tvm_tile_view.sdc flow/constraints/tvm_tile.sdc flow/constraints/tvm_tile_io.sdc \
-                   flow/scripts/write_views.tcl flow/scripts/view_checks.py
-VIEWS_VARS      := VIEW_CORNERS VIEW_INPUT_SLEW_PS VIEW_CLOCK_SLEW_PS
+                   flow/scripts/write_views.tcl flow/scripts/view_checks.py flow/scripts/view_arcs.py
+VIEWS_VARS      := VIEW_CORNERS VIEW_INPUT_SLEW_PS VIEW_CLOCK_SLEW_SS_PS VIEW_CLOCK_SLEW_TT_PS VIEW_CLOCK_SLEW_FF_PS \
+                   VIEW_EARLY_CORNERS VIEW_ARC_LOADS
 
 $(eval $(call stamp_rule,synth,,$(SYNTH_FILES),$(SYNTH_VARS)))
 $(eval $(call stamp_rule,floorplan,$(TILE_STAMPS)/synth.hash,$(FLOORPLAN_FILES),$(FLOORPLAN_VARS)))
@@ -175,7 +176,10 @@ $(TILE_VIEWS)/views.done: $(TILE_STAMPS)/views.hash | $(TILE_BUILD)/6_final.odb 
 	  log=$(TILE_VIEWS)/write_views_$$corner.log; \
 	  VIEW_CORNER=$$corner $(TILE_OR) flow/scripts/write_views.tcl > $$log 2>&1 || { tail -3 $$log; missed=1; }; \
 	  $(PYTHON) flow/scripts/view_checks.py $(TILE_VIEWS)/tvm_tile_$${corner}_model.lib \
-	    $(TILE_VIEWS)/tvm_tile_checks_$$corner.tsv $(VIEW_INPUT_SLEW_PS) $(TILE_VIEWS)/tvm_tile_$$corner.lib || exit 1; \
+	    $(TILE_VIEWS)/tvm_tile_checks_$$corner.tsv $(VIEW_INPUT_SLEW_PS) $(TILE_VIEWS)/tvm_tile_$${corner}_checks.lib || exit 1; \
+	  path=max; case " $(VIEW_EARLY_CORNERS) " in *" $$corner "*) path=min;; esac; \
+	  $(PYTHON) flow/scripts/view_arcs.py write $(TILE_VIEWS)/tvm_tile_$${corner}_checks.lib \
+	    $(TILE_VIEWS)/tvm_tile_arcs_$$corner.tsv $$path $(TILE_VIEWS)/tvm_tile_$$corner.lib || exit 1; \
 	  test -s $(TILE_VIEWS)/tvm_tile_$$corner.lib; \
 	  test -s $(TILE_VIEWS)/tvm_tile_$$corner.spef; \
 	done; \

@@ -327,11 +327,22 @@ to them. A chip's derates do not apply to checks, so the tile's setup
 and hold arcs are measured again on the tile's own paths with its
 derates (0.95 early, 1.05 late) and written into the view
 (``flow/scripts/view_checks.py``): setup at a 100 ps edge on the data
-input, hold at an ideal edge, both with a 50 ps edge on clk. Each data
+input, hold at an ideal edge, both with the edge on clk given below. Each data
 input of the tile's view carries max_transition 100 ps, which the chip
 must meet at the pin; a slower edge makes the tile's input path slower
 than its setup arc says. No driving cell on the clock pin is counted
-into the views. Because ASAP7 has one
+into the views.
+
+A Liberty view holds one clock-to-output arc for each output, and
+write_timing_model takes it from the late path. Read as the early
+arrival, it makes hold at the chip optimistic by the gap between the
+tile's early and late paths, about 10 ps at FF on the drain records.
+The tile's FF view therefore carries the early arrivals, measured
+without derates at the model's loads (``flow/scripts/view_arcs.py``),
+and its SS and TT views the late ones. Setup at FF is then read about
+10 ps early on tile outputs, and hold at SS about as late, which only
+a flat analysis shows. The clk pin's edge is 50 ps at SS, 35 ps at TT
+and 27 ps at FF, as the top's clock taps give it. Because ASAP7 has one
 set of extraction rules, the three SPEF files carry the same parasitics
 and differ only in their date. The tile's set also holds its
 clock insertion reports (``tvm_tile_clock_C.txt``).

@@ -130,6 +130,19 @@ export VIEW_CORNERS        = SS TT FF
 # max_transition for the top's repair (tile data inputs of
 # tvm_top_route_11 read 0 to 290 ps at SS, half of them over 100 ps).
 # The clk pin takes the slew of the top's clock taps (37.0 to 56.6 ps
-# at SS on tvm_top_route_11).
-export VIEW_INPUT_SLEW_PS  = 100
-export VIEW_CLOCK_SLEW_PS  = 50
+# at SS on tvm_top_route_11). A BUFx8's output slew at TT and FF is
+# 0.68 and 0.51 of that at SS in the library, which gives the other
+# two corners. The model's clock-to-output arcs take this slew alone:
+# 25 ps less at FF made them 2.3 ps earlier.
+export VIEW_INPUT_SLEW_PS    = 100
+export VIEW_CLOCK_SLEW_SS_PS = 50
+export VIEW_CLOCK_SLEW_TT_PS = 35
+export VIEW_CLOCK_SLEW_FF_PS = 27
+
+# write_timing_model takes every clock-to-output arc from the late
+# path, and the top reads hold from it too. The views of these
+# corners get the early arrivals instead (view_arcs.py), measured at
+# the model's loads. Hold binds at FF, where setup has hundreds of ps
+# to spare; the SS view keeps the late arcs for setup.
+export VIEW_EARLY_CORNERS  = FF
+export VIEW_ARC_LOADS      = 1.44 2.88 5.76 11.52 23.04 46.08 92.16
