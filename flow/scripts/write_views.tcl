@@ -138,33 +138,12 @@ unset_input_delay -clock clk $data_inputs
 # --------------------------------------------------------------
 # Clock-to-output arrivals
 # --------------------------------------------------------------
-# write_timing_model gives each output one clock-to-output arc, from
-# the late path, and the top reads hold from that arc too. The early
-# and late arrivals of every output are measured here without
-# derates, at the model's loads, and view_arcs.py puts the early ones
-# into the views of VIEW_EARLY_CORNERS.
-unset_timing_derate
-set outputs [all_outputs]
-set_output_delay 0 -clock clk $outputs
-set arcs [open $views/tvm_tile_arcs_$corner.tsv w]
-puts $arcs "# write_views.tcl: clock-to-output arrivals of tvm_tile at $corner, in ps (generated)"
-puts $arcs [join {port edge path load_ff arrival_ps} \t]
-foreach load $::env(VIEW_ARC_LOADS) {
-  set_load $load $outputs
-  foreach edge {rise fall} {
-    foreach path {min max} {
-      set ends [find_timing_paths -${edge}_to $outputs -path_delay $path \
-        -group_path_count [llength $outputs] -endpoint_path_count 1]
-      foreach end $ends {
-        puts $arcs [join [list [get_full_name [$end pin]] $edge $path $load \
-          [format %.4f [sta::time_sta_ui [$end data_arrival_time]]]] \t]
-      }
-    }
-  }
-}
-close $arcs
-unset_output_delay -clock clk $outputs
-set_load 0 $outputs
+# The top reads hold from the model's one clock-to-output arc, which
+# write_timing_model takes from the late path. view_arcs.py puts the
+# early arrivals into the views of VIEW_EARLY_CORNERS.
+set arrivals_file  $views/tvm_tile_arcs_$corner.tsv
+set arrivals_loads $::env(VIEW_ARC_LOADS)
+source flow/scripts/output_arrivals.tcl
 
 # --------------------------------------------------------------
 # Abstract, netlist and constraints
