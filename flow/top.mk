@@ -57,7 +57,7 @@ TOP_DIR := $(TOP_ROOT)/flow/tvm_top
 $(eval $(call top_stamp_rule,synth,,$(TOP_RTL) $(TOP_DIR)/synth.tcl $(TOP_SDC),Design|Synthesis))
 $(eval $(call top_stamp_rule,floorplan,$(TOP_STAMPS)/synth.hash $(TOP_VIEWS)/tvm_tile.lef $(TOP_VIEWS)/tvm_tile_SS.lib,$(addprefix $(TOP_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(TOP_SDC),Floorplan|Scan))
 $(eval $(call top_stamp_rule,place,$(TOP_STAMPS)/floorplan.hash $(TOP_VIEWS)/tvm_tile_SS.lib,$(addprefix $(TOP_DIR)/,place.tcl scan_stitch.tcl layer_rc.tcl) $(TOP_SDC),Placement|Scan))
-$(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,cts.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC) $(addprefix $(TOP_VIEWS)/tvm_tile_,SS.lib FF.lib clock_SS.txt),Clock tree|Timing repair))
+$(eval $(call top_stamp_rule,cts,$(TOP_STAMPS)/place.hash $(TOP_VIEWS)/tvm_tile.lef,$(addprefix $(TOP_DIR)/,cts.tcl clock_balance.tcl corners.tcl layer_rc.tcl clock_slew.tcl) $(TOP_SDC) $(addprefix $(TOP_VIEWS)/tvm_tile_,SS.lib FF.lib clock_SS.txt),Clock tree|Timing repair))
 $(eval $(call top_stamp_rule,grt,$(TOP_STAMPS)/cts.hash,$(addprefix $(TOP_DIR)/,grt.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC) $(TOP_VIEWS)/tvm_tile_clock_SS.txt,Clock tree|Routing))
 $(eval $(call top_stamp_rule,grt_repair,$(TOP_STAMPS)/grt.hash,$(addprefix $(TOP_DIR)/,grt_repair.tcl clock_balance.tcl corners.tcl layer_rc.tcl) $(TOP_SDC),Routing|Timing repair|Repair at global route))
 # The route's snapshots are kept for a route_start stamp, so that a
@@ -68,7 +68,7 @@ $(eval $(call top_stamp_rule,eco,$(TOP_STAMPS)/route.hash,$(addprefix $(TOP_DIR)
 $(eval $(call top_stamp_rule,eco2,$(TOP_STAMPS)/eco.hash,$(TOP_DIR)/eco.tcl,))
 $(eval $(call top_stamp_rule,eco3,$(TOP_STAMPS)/eco2.hash,$(TOP_DIR)/eco.tcl,))
 $(eval $(call top_stamp_rule,eco4,$(TOP_STAMPS)/eco3.hash,$(TOP_DIR)/eco.tcl,Fourth ECO pass))
-$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco4.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl) $(TOP_SDC),Fill))
+$(eval $(call top_stamp_rule,final,$(TOP_STAMPS)/eco4.hash,$(addprefix $(TOP_DIR)/,final.tcl corners.tcl clock_slew.tcl) $(TOP_SDC) $(TOP_VIEWS)/tvm_tile_TT.lib,Fill))
 $(eval $(call top_stamp_rule,gds,$(TOP_STAMPS)/final.hash,$(TOP_ROOT)/flow/scripts/stream_gds.py $(TOP_VIEWS)/tvm_tile.gds,))
 
 .PHONY: top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-bumps ci-top-early
@@ -140,6 +140,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash | $(TOP_RESULTS)/3_place.odb
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/cts.tcl RUN_LOG_NAME_STEM=4_cts
 	test -s $@
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/clock_slew.tcl RUN_LOG_NAME_STEM=4_cts_clock_slew CLOCK_SLEW_STAGE=4_cts
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
@@ -222,6 +223,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash | $(TOP_RESULTS)/5_6_eco.od
 	rm -f $@
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/final.tcl RUN_LOG_NAME_STEM=6_final
 	test -s $@
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/tvm_top/clock_slew.tcl RUN_LOG_NAME_STEM=6_final_clock_slew CLOCK_SLEW_STAGE=6_final \
+	  CLOCK_SLEW_SPEF=6_final.spef
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.hash | $(TOP_RESULTS)/6_final.odb
 	rm -f $@

@@ -122,6 +122,20 @@ export CLOCK_GATE_DIRECT_SLACK_PS = 200
 export CLOCK_GATE_DIRECT_REGS     = 16
 export CLOCK_GATE_DIRECT_CELL     = ICGx3_ASAP7_75t_L
 
+# A direct gate steps up through these sizes until its registers'
+# clock slew at SS, on placement estimates, is within the bound. The
+# gate's output slew at TT is about 0.65 of that at SS in the
+# library, and the wire's share is the same at both, so 60 ps at SS
+# keeps TT under the 60 ps clock-pin limit with room for routing.
+# The ICGx3 of 15 registers that gave 64.2 ps at TT on
+# tvm_top_route_14 had no such bound.
+export CLOCK_GATE_DIRECT_SIZES    = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export CLOCK_GATE_SLEW_PS         = 60
+
+# Sign-off's limit of clock-pin slew at TT, read by clock_slew.tcl
+# after the tree and on the final database
+export CLOCK_PIN_SLEW_PS          = 60
+
 # A gate of 17 to 64 registers whose enable has less than 200 ps of
 # slack at placement is cut into direct gates of at most 8 registers
 # each, so that its enable loses no tree's insertion delay. A piece

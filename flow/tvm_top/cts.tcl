@@ -412,6 +412,7 @@ for {set level 1} {$level <= $station_levels} {incr level} {
 
 set branch_nets {}
 set direct_gates 0
+set direct_insts {}
 dict for {index net} $level_nets {
     if {[dict exists $station_regs $index]} {
         set part 0
@@ -440,6 +441,7 @@ dict for {index net} $level_nets {
                 [$gate findITerm CLK] connect $group_net
                 if {[dict exists $direct $gate]} {
                     $gate swapMaster [$db findMaster $::env(CLOCK_GATE_DIRECT_CELL)]
+                    lappend direct_insts $gate
                     incr direct_gates
                 } elseif {[llength [gate_registers $gate]]} {
                     lappend branch_nets [[$gate findITerm GCLK] getNet]
@@ -532,6 +534,45 @@ source $script_dir/clock_balance.tcl
 set_propagated_clock [all_clocks]
 global_connect
 estimate_parasitics -placement
+
+# ==============================================================
+# Direct gate drive
+# ==============================================================
+# A gate that drives its registers directly has no tree to hold its
+# slew. Each one steps up through CLOCK_GATE_DIRECT_SIZES until the
+# slowest slew at its registers' clock pins, at SS, is within
+# CLOCK_GATE_SLEW_PS. The sizes are set ahead of the balance, which
+# then counts their delays.
+
+proc direct_slew {gate} {
+    set gclk  [get_pins [string map {\[ \\\[ \] \\\]} [$gate getName]]/GCLK]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set sizes   $::env(CLOCK_GATE_DIRECT_SIZES)
+set resized 0
+set worst   0.0
+foreach gate $direct_insts {
+    set step [lsearch -exact $sizes [[$gate getMaster] getName]]
+    set slew [direct_slew $gate]
+    while {$slew > $::env(CLOCK_GATE_SLEW_PS) && $step >= 0 && $step < [llength $sizes] - 1} {
+        incr step
+        $gate swapMaster [$db findMaster [lindex $sizes $step]]
+        set slew [direct_slew $gate]
+        incr resized
+    }
+    if {$slew > $::env(CLOCK_GATE_SLEW_PS)} {
+        puts [format "cts: %s (%s, %d registers) keeps %.1f ps of clock slew at SS" [$gate getName] \
+            [[$gate getMaster] getName] [llength [gate_registers $gate]] $slew]
+    }
+    set worst [expr {max($worst, $slew)}]
+}
+puts [format "cts: %d steps of direct gate size, worst direct clock slew %.1f ps at SS (bound %s ps)" \
+    $resized $worst $::env(CLOCK_GATE_SLEW_PS)]
 report_worst_slack -max -digits 1
 clock_balance::balance_branches
 estimate_parasitics -placement
