@@ -87,9 +87,10 @@ FINAL_FILES     := $(TILE_SDC) flow/scripts/tile_libs.tcl flow/scripts/final.tcl
 FINAL_VARS      := FILL_CELLS
 STREAM_FILES    := flow/scripts/stream_gds.py
 VIEWS_FILES     := flow/constraints/tvm_tile_view.sdc flow/constraints/tvm_tile.sdc flow/constraints/tvm_tile_io.sdc \
-                   flow/scripts/write_views.tcl flow/scripts/view_checks.py flow/scripts/view_arcs.py
+                   flow/scripts/write_views.tcl flow/scripts/view_checks.py flow/scripts/view_arcs.py \
+                   flow/scripts/output_arrivals.tcl
 VIEWS_VARS      := VIEW_CORNERS VIEW_INPUT_SLEW_PS VIEW_CLOCK_SLEW_SS_PS VIEW_CLOCK_SLEW_TT_PS VIEW_CLOCK_SLEW_FF_PS \
-                   VIEW_EARLY_CORNERS VIEW_ARC_LOADS
+                   VIEW_EARLY_CORNERS
 
 $(eval $(call stamp_rule,synth,,$(SYNTH_FILES),$(SYNTH_VARS)))
 $(eval $(call stamp_rule,floorplan,$(TILE_STAMPS)/synth.hash,$(FLOORPLAN_FILES),$(FLOORPLAN_VARS)))

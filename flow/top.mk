@@ -257,10 +257,9 @@ TOP_HANDOFF_GDS    ?= $(TOP_RESULTS)/6_final.gds
 TOP_HANDOFF_FILES  := $(TOP_ROOT)/flow/scripts/write_top_views.tcl $(TOP_ROOT)/flow/constraints/tvm_top_view.sdc $(TOP_SDC) \
                       $(TOP_ROOT)/flow/scripts/output_arrivals.tcl $(TOP_ROOT)/flow/scripts/view_arcs.py
 
-# The fast view carries the early clock-to-output arrivals, measured at
-# these loads (the model's), and the others the late ones.
+# The fast view carries the early clock-to-output arrivals, and the
+# others the late ones.
 TOP_VIEW_EARLY_CORNERS := FF
-TOP_VIEW_ARC_LOADS     := 1.44 2.88 5.76 11.52 23.04 46.08 92.16
 TOP_HANDOFF_TILE   := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/tvm_tile_$(corner).lib)
 TOP_HANDOFF_VIEWS  := tvm_top.gds tvm_top.lef tvm_top.v tvm_top.sdc \
                       $(foreach corner,$(TOP_CORNERS),tvm_top_$(corner).lib tvm_top_$(corner).spef)
@@ -281,7 +280,7 @@ $(TOP_HANDOFF)/handoff.done: $(TOP_STAMPS)/handoff.hash
 	for corner in $(TOP_CORNERS); do \
 	  log=$(TOP_HANDOFF)/logs/write_top_views_$$corner.log; \
 	  ( cd $(TOP_ROOT) && $(TOP_ENV) VIEW_CORNER=$$corner TOP_HANDOFF=$(TOP_HANDOFF) \
-	      TOP_HANDOFF_DB=$(TOP_HANDOFF_DB) TOP_TILE_VIEWS=$(TOP_VIEWS) VIEW_ARC_LOADS='$(TOP_VIEW_ARC_LOADS)' \
+	      TOP_HANDOFF_DB=$(TOP_HANDOFF_DB) TOP_TILE_VIEWS=$(TOP_VIEWS) \
 	      openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/scripts/write_top_views.tcl ) \
 	    > $$log 2>&1 || { tail -3 $$log; missed=1; }; \
 	  path=max; case " $(TOP_VIEW_EARLY_CORNERS) " in *" $$corner "*) path=min;; esac; \

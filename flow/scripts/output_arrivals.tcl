@@ -1,11 +1,33 @@
 # ==============================================================
 # output_arrivals.tcl: early and late arrival at every output
 # ==============================================================
-# Sourced by the view scripts with arrivals_file and arrivals_loads
+# Sourced by the view scripts with arrivals_file and arrivals_model
 # set. write_timing_model gives each output one arc for each clock,
 # from the late path; view_arcs.py compares it with these arrivals,
 # which are taken without derates at the model's loads, one launching
 # clock at a time.
+
+# Loads of the model's output tables
+set arrivals_loads {}
+set model [open $arrivals_model]
+set in_template 0
+foreach line [split [read $model] "\n"] {
+  if {[regexp {^\s*lu_table_template\(} $line]} {
+    set in_template 1
+  } elseif {$in_template && [regexp {variable_1\s*:\s*(\w+)} $line -> variable]} {
+    set in_template [expr {$variable eq "total_output_net_capacitance"}]
+  } elseif {$in_template && [regexp {index_1\("([^"]*)"\)} $line -> values]} {
+    foreach value [split $values ,] {
+      lappend arrivals_loads [expr {double([string trim $value])}]
+    }
+    set in_template 0
+  }
+}
+close $model
+set arrivals_loads [lsort -real -unique $arrivals_loads]
+if {![llength $arrivals_loads]} {
+  error "output_arrivals: $arrivals_model has no output load template"
+}
 
 unset_timing_derate
 set outputs [all_outputs]

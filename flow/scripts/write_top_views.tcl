@@ -66,7 +66,7 @@ write_timing_model -library_name tvm_top_$corner $handoff/tvm_top_${corner}_mode
 # view_arcs.py puts the early arrivals into the fast view, as for the
 # tile, and the late ones stay in the others.
 set arrivals_file  $handoff/tvm_top_arcs_$corner.tsv
-set arrivals_loads $::env(VIEW_ARC_LOADS)
+set arrivals_model $handoff/tvm_top_${corner}_model.lib
 source flow/scripts/output_arrivals.tcl
 
 # --------------------------------------------------------------

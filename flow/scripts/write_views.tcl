@@ -142,7 +142,7 @@ unset_input_delay -clock clk $data_inputs
 # write_timing_model takes from the late path. view_arcs.py puts the
 # early arrivals into the views of VIEW_EARLY_CORNERS.
 set arrivals_file  $views/tvm_tile_arcs_$corner.tsv
-set arrivals_loads $::env(VIEW_ARC_LOADS)
+set arrivals_model $views/tvm_tile_${corner}_model.lib
 source flow/scripts/output_arrivals.tcl
 
 # --------------------------------------------------------------

@@ -145,4 +145,3 @@ export VIEW_CLOCK_SLEW_FF_PS = 27
 # the model's loads. Hold binds at FF, where setup has hundreds of ps
 # to spare; the SS view keeps the late arcs for setup.
 export VIEW_EARLY_CORNERS  = FF
-export VIEW_ARC_LOADS      = 1.44 2.88 5.76 11.52 23.04 46.08 92.16
