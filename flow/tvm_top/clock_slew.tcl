@@ -28,7 +28,9 @@ if {[info exists ::env(CLOCK_SLEW_SPEF)] && $::env(CLOCK_SLEW_SPEF) ne ""} {
     read_spef $results/$::env(CLOCK_SLEW_SPEF)
     set parasitics "extracted ($::env(CLOCK_SLEW_SPEF))"
 } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
     source $script_dir/layer_rc.tcl
+    set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
