@@ -254,12 +254,7 @@ ci-top-early: $(TOP_RESULTS)/1_2_yosys.v
 TOP_HANDOFF        ?= $(TOP_WORK)/handoff
 TOP_HANDOFF_DB     ?= $(TOP_RESULTS)/6_final.odb
 TOP_HANDOFF_GDS    ?= $(TOP_RESULTS)/6_final.gds
-TOP_HANDOFF_FILES  := $(TOP_ROOT)/flow/scripts/write_top_views.tcl $(TOP_ROOT)/flow/constraints/tvm_top_view.sdc $(TOP_SDC) \
-                      $(TOP_ROOT)/flow/scripts/output_arrivals.tcl $(TOP_ROOT)/flow/scripts/view_arcs.py
-
-# The fast view carries the early clock-to-output arrivals, and the
-# others the late ones.
-TOP_VIEW_EARLY_CORNERS := FF
+TOP_HANDOFF_FILES  := $(TOP_ROOT)/flow/scripts/write_top_views.tcl $(TOP_ROOT)/flow/constraints/tvm_top_view.sdc $(TOP_SDC)
 TOP_HANDOFF_TILE   := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/tvm_tile_$(corner).lib)
 TOP_HANDOFF_VIEWS  := tvm_top.gds tvm_top.lef tvm_top.v tvm_top.sdc \
                       $(foreach corner,$(TOP_CORNERS),tvm_top_$(corner).lib tvm_top_$(corner).spef)
@@ -283,9 +278,6 @@ $(TOP_HANDOFF)/handoff.done: $(TOP_STAMPS)/handoff.hash
 	      TOP_HANDOFF_DB=$(TOP_HANDOFF_DB) TOP_TILE_VIEWS=$(TOP_VIEWS) \
 	      openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/scripts/write_top_views.tcl ) \
 	    > $$log 2>&1 || { tail -3 $$log; missed=1; }; \
-	  path=max; case " $(TOP_VIEW_EARLY_CORNERS) " in *" $$corner "*) path=min;; esac; \
-	  ( cd $(TOP_ROOT) && $(PYTHON) flow/scripts/view_arcs.py write $(TOP_HANDOFF)/tvm_top_$${corner}_model.lib \
-	    $(TOP_HANDOFF)/tvm_top_arcs_$$corner.tsv $$path $(TOP_HANDOFF)/tvm_top_$$corner.lib ) || missed=1; \
 	done; \
 	for view in $(TOP_HANDOFF_VIEWS); do \
 	  test -s $(TOP_HANDOFF)/$$view || { echo "top-handoff: $$view is missing or empty"; missed=1; }; \

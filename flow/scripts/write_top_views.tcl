@@ -58,16 +58,7 @@ read_spef $handoff/tvm_top_$corner.spef
 # nominal for its corner and the chip applies its own variation.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name tvm_top_$corner $handoff/tvm_top_${corner}_model.lib
-
-# --------------------------------------------------------------
-# Clock-to-output arrivals
-# --------------------------------------------------------------
-# view_arcs.py puts the early arrivals into the fast view, as for the
-# tile, and the late ones stay in the others.
-set arrivals_file  $handoff/tvm_top_arcs_$corner.tsv
-set arrivals_model $handoff/tvm_top_${corner}_model.lib
-source flow/scripts/output_arrivals.tcl
+write_timing_model -library_name tvm_top_$corner $handoff/tvm_top_$corner.lib
 
 # --------------------------------------------------------------
 # Abstract, netlist and constraints
