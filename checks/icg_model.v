@@ -34,3 +34,15 @@ endmodule
 module ICGx3_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
   icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
+
+module ICGx4_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  icg_latch_and gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
