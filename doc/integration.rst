@@ -26,7 +26,8 @@ The outline, pin positions, supply straps, bumps and scan ports below are
 those of the 12-tile floorplan (trial A6, run record tvm_top_place_06).
 The layout figures of the top (insertion delay, skew, IR drop, power,
 slack and chain lengths) are those of the routed 12-tile top of run
-tvm_top_route_12 (RTL of change 8), unless a table names the 14-tile top, 809.784 x
+tvm_top_route_12 (RTL of change 8), unless a table names another run or
+the 14-tile top, 809.784 x
 172.530 um, of runs tvm_top_final_01 and tvm_top_eco_01. The tile's figures come from its own runs
 (tvm_tile_route_02 c and tvm_tile_route_03), which the change of tile
 count does not affect. The top is not signed off, and the items that
@@ -407,37 +408,30 @@ check-flat-timing`` (section 8).
 ============
 
 The top is not signed off. The items below stay open, each with its
-figure and the run that measured it. The figures are those of the
-sign-off run on the routed 12-tile top of tvm_top_route_12 (RTL of
-change 8, flow of commit 42cf185) and of the project's checks on the
-same database. Setup and hold at every corner as the sign-off times the
-tiles through their views, data-pin slew, the port buffers, DRC, LVS,
-port skew, power, the grid, routing on M2 to M7, the die-area goal,
-static IR drop under the sustained workload (1.335% VDD, 1.878% VSS),
-core skew (67.9 ps) and the idle-power ratio (13.01%, limit 15%) pass on
-that top. The open items are kept in ``signoff/pending`` while they are
-judged.
+figure and the run that measured it. The routed 12-tile top of
+tvm_top_route_15 (flow of commit 4a655ce) is the latest layout; the
+figures of sections 3 to 7 that name tvm_top_route_12 were not measured
+again on it. The open items are kept in ``signoff/pending`` while they
+are judged.
 
 =============================  ==================================  ===========  =====================
 Item                           Figure                              Limit        Run
 =============================  ==================================  ===========  =====================
-Clock-pin slew, TT             61.87 ps on 6 of 10,846 pins        60 ps        tvm_top_route_12
-Flat timing, func SS           setup -58.8 ps (TNS -3,190 ps)      0 ps         tvm_top_route_12
+Clock-pin slew, TT             64.175 ps on 15 of 10,846 pins;     60 ps        tvm_top_route_14;
+                               46.2 ps in the flow's final check                tvm_top_route_15
+Flat timing, func SS           setup -11.1 ps (TNS -12.6 ps)       0 ps         tvm_top_route_15
 IR drop, review case R2-4      1.914% / 2.457%,                    2.5%         tvm_top_route_12
                                met by the project's check only
-Levels                         tile report before RTL change 8     PASS         tvm_top_route_12
+Top hand-off views, FF         late clock-to-output arcs           early arcs   tvm_top_route_12
 =============================  ==================================  ===========  =====================
 
-The six clock pins are the registers of the ICGx3 ``_89317_``, which
-drives 15 registers of the intake's order list directly, by the rule of
-commit de4bba4 for small gates with late enables. The flat setup miss
-runs from the crossbar's bus registers into the tiles' slot registers,
-which the hierarchical sign-off times through the tile's Liberty view
-and passes: the views of tvm_tile_route_03 give each input check as one
-value without the derates and at an ideal edge, and the top drives some
-tile inputs with slower edges. Views with measured checks and a 100 ps
-limit on each data input are made by commit 622bbb8 (section 7.1 and
-``runs/tvm_top_route_13.rst``); the top on them has been routed but not
-taken through its ECO. The views of section 7 are those of
-tvm_top_route_12 and will be written again from the database that
-closes these items.
+The clock pins over the limit on tvm_top_route_14 were the registers of
+the ICGx3 ``_89325_``, which drove 15 registers of the intake's order
+list directly. Every such gate is now sized until its registers' slew at
+SS is within 60 ps, and the flow reads clock-pin slew at TT on the final
+database. The flat setup miss runs from two inputs whose budgets count,
+in the flat analysis, from a tile register chosen as the mean arrival's
+reference, which the hierarchical sign-off leaves out. Flat hold passes
+at both corners now that the tile's FF view carries the early
+clock-to-output arrivals (section 7.1). The top's own views still carry
+write_timing_model's late arcs, and a chip must allow for this at FF.

@@ -128,6 +128,14 @@ tvm_top_route_14 (trim)     ECO        -35.5     -319        -27.7      n/a     
 tvm_top_route_14 (repair)   ECO        -10.5     -41         6.2        n/a       0      n/a
 tvm_top_route_14 (third)    ECO        -6.5      -29         7.0        n/a       0      n/a
 tvm_top_route_14 (fourth)   GDS        2.5       0           9.8        n/a       0      83433
+tvm_top_route_15 (place)    placement  70.7      0           n/a        0         n/a    82111
+tvm_top_route_15 (CTS)      CTS        -27.8     -220        9.7        n/a       n/a    83273
+tvm_top_route_15 (GRT)      GRT        -19.6     -137        -26.5      0         n/a    83307
+tvm_top_route_15 (route)    4 iter.    -50.1     -532        -31.6      n/a       0      n/a
+tvm_top_route_15 (trim)     ECO        -37.0     -159        -30.0      n/a       0      n/a
+tvm_top_route_15 (repair)   ECO        -12.4     -71         9.2        n/a       0      n/a
+tvm_top_route_15 (third)    ECO        -1.6      -3          10.0       n/a       0      n/a
+tvm_top_route_15 (fourth)   GDS        5.2       0           10.0       n/a       0      83455
 ==========================  =========  ========  ==========  =========  ========  =====  ==========
 
 Runs (a) to (c) are on the first intake, and run (d) on an
@@ -195,3 +203,6 @@ route row is the extracted route before the ECO.
 tvm_top_route_14.rst is the same RTL and views from a clean build, with
 the output record register's clock gate in pieces of 8 and the port
 budgets read on each session's parasitics (commit 2ce9aa1).
+tvm_top_route_15.rst is the same RTL from a clean build, with early
+clock-to-output arcs in the tile's FF view and a slew bound on the
+directly driving clock gates (commits fb60403 and c11ef7e).
